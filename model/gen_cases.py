@@ -1,0 +1,920 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fse_model import (  # noqa: E402
+    CTRL_DRAIN, CTRL_END, CTRL_EVENT, CTRL_IDLE, CTRL_RESET, GATES, LANES, REG_CONTROL, REG_ID, REG_SIM_CYCLE,
+    REG_STATUS, TT_AND2, TT_AND4, TT_COPY0, TT_MUX, TT_ONE, TT_OR2, TT_OR4, TT_XOR2, TT_XOR4, TT_ZERO, Tile,
+    cfg_read_word, cfg_write_word, cycle_word, decode_result, gate_word, lfsr_step, locator_fields, result_line, run,
+    site,
+    stimulus_line,
+)
+
+TT_XOR3 = 0x9696
+XOR_TABLES = {1: TT_COPY0, 2: TT_XOR2, 3: TT_XOR3, 4: TT_XOR4}
+GENERATOR = "model/gen_cases.py"
+
+
+class Case:
+    """Stimulus items of one case, run through the model as they are made so the generator can look at its state."""
+
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.random = random.Random(seed)
+        self.tile = Tile()
+        self.items = []
+        self.results = []
+        self.observe = [0] * 32
+
+    # STIMULUS
+    def event(self, word):
+        self.items.append((CTRL_EVENT, word))
+        words = self.tile.event(word)
+        self.results.extend(words)
+        return words
+
+    def gate(self, gate, fanins=(), truth=TT_ZERO, sites=(), used=None, site_count=None, reserved=0):
+        if used is None:
+            used = (1 << len(fanins)) - 1
+        words = self.event(gate_word(gate, fanins, truth, used, sites, site_count, reserved))
+        return decode_result(words[-1])
+
+    def cycle(self):
+        self.event(cycle_word())
+
+    def write(self, address, data):
+        self.event(cfg_write_word(address, data))
+        if address < 0x20:
+            self.observe[address] = data
+
+    def read(self, address, data=0):
+        return decode_result(self.event(cfg_read_word(address, data))[0])["data"]
+
+    def clear(self):
+        self.write(REG_CONTROL, 1)
+
+    def idle(self, cycles):
+        self.items.append((CTRL_IDLE, cycles))
+
+    def drain(self):
+        self.items.append((CTRL_DRAIN, 0))
+
+    def reset(self, cycles):
+        self.items.append((CTRL_RESET, cycles))
+        self.tile.reset()
+        self.results.append((1 << 256) - 1)
+        self.observe = [0] * 32
+
+    def set_observe(self, gates, value=True):
+        touched = set()
+        for gate in gates:
+            register = gate >> 6
+            if value:
+                self.observe[register] |= 1 << (gate & 63)
+            else:
+                self.observe[register] &= ~(1 << (gate & 63))
+            touched.add(register)
+        for register in sorted(touched):
+            self.write(register, self.observe[register])
+
+    # STATE
+    def lengths(self, gate):
+        return [locator_fields(self.tile.locators[gate][l])[2] for l in range(LANES)]
+
+    def merged(self):
+        return sum(lane.merged for lane in self.tile.lanes)
+
+    def index(self):
+        return len(self.items)
+
+    # FILES
+    def finish(self, folder):
+        self.items.append((CTRL_END, 0))
+        expected = run(self.items)
+        if expected != self.results + [expected[-1]]:
+            raise RuntimeError(f"{self.name}: replay differs from the live run")
+        with open(os.path.join(folder, f"{self.name}.ev.hex"), "w") as handle:
+            handle.writelines(stimulus_line(control, word) + "\n" for control, word in self.items)
+        with open(os.path.join(folder, f"{self.name}.res.hex"), "w") as handle:
+            handle.writelines(result_line(word) + "\n" for word in expected)
+        return expected
+
+
+def check(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def lane_faults(lane, numbers):
+    return [number << 2 | lane for number in numbers]
+
+
+def xor_gate(case, gate, fanins, sites=()):
+    return case.gate(gate, fanins, XOR_TABLES[len(fanins)], sites)
+
+
+def leaf(case, gate, faults):
+    """Constant 0 with a stuck-at-1 site on its output for each fault, so each fault leaves one entry of value 1."""
+    return case.gate(gate, truth=TT_ZERO, sites=[site(fault, 0, 1) for fault in faults])
+
+
+def x_leaf(case, gate, unknown, zero, faults):
+    """AND of an unknown and a constant 0: a stuck-at-1 on the 0 input gives an entry of value X."""
+    return case.gate(gate, (unknown, zero), TT_AND2, [site(fault, 2, 1) for fault in faults])
+
+
+def build_tree(case, gates, leaves):
+    """XOR tree over several simulated cycles, one level a cycle, leaves first; returns the root gate.
+
+    leaves is a list of callables that each write one leaf into a given gate number. Every level reads the level
+    written in the previous cycle, so each half of the heap holds one level only.
+    """
+    level = []
+    for make in leaves:
+        gate = next(gates)
+        make(gate)
+        level.append(gate)
+    while len(level) > 1:
+        case.cycle()
+        upper = []
+        for start in range(0, len(level), 4):
+            gate = next(gates)
+            xor_gate(case, gate, level[start:start + 4])
+            upper.append(gate)
+        level = upper
+    return level[0]
+
+
+# DIRECTED
+def case_directed():
+    case = Case("directed", 11)
+    zero, one, unknown = 0, 1, 2
+
+    # registers after reset
+    for address in (REG_ID, REG_STATUS, REG_SIM_CYCLE, REG_CONTROL, 0x00, 0x1F, 0x24, 0x7F, 0xFF):
+        case.read(address)
+    case.read(REG_ID, data=0x1234)
+    case.write(REG_ID, 0)
+    case.write(REG_SIM_CYCLE, 0x55)
+    case.write(0x24, (1 << 64) - 1)
+    case.write(0xFF, 0xFF)
+    case.write(REG_CONTROL, 0xFFFE)
+    for address in (REG_ID, REG_SIM_CYCLE, 0x24, 0xFF, REG_CONTROL, REG_STATUS):
+        case.read(address)
+
+    # observe table
+    for register in range(32):
+        case.write(register, case.random.getrandbits(64))
+    for register in range(32):
+        case.read(register)
+    for register in range(32):
+        case.write(register, 0)
+    case.set_observe(range(64, 1024))
+    case.read(1)
+    case.read(15)
+    case.read(16)
+
+    # cycle counter
+    for _ in range(3):
+        case.cycle()
+    case.read(REG_SIM_CYCLE)
+
+    # constants and gate kinds over 0, 1 and X
+    case.gate(zero, truth=TT_ZERO)
+    case.gate(one, truth=TT_ONE)
+    kinds = [(TT_AND2, 2), (TT_OR2, 2), (TT_XOR2, 2), (TT_MUX, 3), (TT_COPY0, 1), (TT_AND4, 4), (TT_OR4, 4),
+             (TT_XOR4, 4)]
+    sources = [zero, one, unknown]
+    fault = 0
+    gate = 64
+    swept = []
+    for truth, inputs in kinds:
+        combinations = [[]]
+        for _ in range(inputs):
+            combinations = [c + [s] for c in combinations for s in sources]
+        if inputs == 4:
+            combinations = case.random.sample(combinations, 12)
+        for fanins in combinations:
+            pins = list(range(inputs + 1))
+            sites = []
+            for pin in pins:
+                for stuck in (0, 1):
+                    if len(sites) < 8:
+                        sites.append(site(fault, pin, stuck))
+                        fault += 1
+            case.random.shuffle(sites)
+            case.gate(gate, fanins, truth, sites)
+            swept.append(gate)
+            gate += 1
+    case.read(REG_STATUS)
+
+    # copies of every swept gate, outside the observe range, drop the detected entries
+    for number, source in enumerate(swept):
+        case.gate(1024 + number, (source,), TT_COPY0)
+
+    # unused fanins point at gates with lists and are not read
+    carrier = 1200
+    case.gate(carrier, truth=TT_ZERO, sites=[site(4000 + j, 0, 1) for j in range(8)])
+    case.gate(1201, (carrier, zero, carrier, one), TT_AND2, used=0b0010)
+    case.gate(1202, (carrier, unknown, carrier, one), 0xCC00, used=0b1010)
+    case.gate(1203, (unknown, carrier, unknown, carrier), TT_OR2, used=0b0000)
+    case.gate(1204, (carrier, one, zero, unknown), TT_MUX, used=0b0111, sites=[site(4100, 1, 1), site(4101, 4, 0)])
+    case.gate(1205, (one, carrier), TT_AND2, used=0b0001, sites=[site(4102, 1, 0), site(4103, 2, 1)])
+    case.read(REG_STATUS)
+
+    # site errors and duplicates
+    case.gate(300, (one, one), TT_AND2, [site(5000, 5, 0), site(5001, 6, 1), site(5002, 7, 0), site(5003, 0, 0)])
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 1 << 2)
+    case.read(REG_STATUS)
+    case.gate(301, (one, zero), TT_OR2, [site(5010, 0, 0), site(5010, 1, 0), site(5011, 2, 0), site(5011, 0, 1)])
+    case.read(REG_STATUS)
+    case.gate(302, (zero,), TT_COPY0, [site(5020 + j, 0, 1) for j in range(8)], site_count=9)
+    case.gate(303, (zero,), TT_COPY0, [site(5030 + j, 0, 1) for j in range(8)], site_count=15)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 0b1111)
+    case.read(REG_STATUS)
+    case.gate(304, (one,), TT_COPY0, [site(5040, 6, 0), site(5040, 0, 0), site(5040, 0, 1)])
+    case.gate(305, (one,), TT_COPY0, [site(5050 + j, 0, 0) for j in range(8)], site_count=3)
+    case.gate(306, (one,), TT_COPY0, [site(5060, 0, 0), site(5061, 7, 0)], site_count=1)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 1 << 3)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 1 << 2)
+    case.read(REG_STATUS)
+    sites = [site(5100 + 4 * j, j % 5, j & 1) for j in range(8)]
+    case.gate(307, (one, zero, one, unknown), TT_XOR4, sites)
+    case.gate(308, (zero, one), TT_AND2, [site(5200, 0, 1)] * 8)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 0b1111)
+
+    # reserved bits and an observe gate with good value X
+    case.gate(309, (one, zero), TT_OR2, [site(5300, 1, 0)], reserved=0x7FFF)
+    case.gate(310, (unknown, zero), TT_OR2, [site(5301, 2, 1), site(5302, 0, 0)])
+    case.gate(311, (310, 309), TT_AND2, [site(5303, 0, 1)])
+
+    # sites for one fault on every pin in four separate gates, each reaching one observe gate
+    for pin in range(5):
+        case.gate(320 + pin, (one, zero, one, zero), TT_XOR4, [site(6000 + pin, pin, 1), site(6100 + pin, pin, 0)])
+    case.gate(330, (320, 321, 322, 323), TT_OR4)
+    case.gate(331, (324, 320), TT_AND2)
+    case.read(REG_STATUS)
+    case.read(REG_SIM_CYCLE)
+    return case
+
+
+# RANDOM NETLISTS
+TRUTH_CHOICES = [TT_AND2, TT_OR2, TT_XOR2, TT_MUX, TT_AND4, TT_OR4, TT_XOR4, 0x7777, 0x1111, 0x9999, TT_XOR3]
+
+
+class Netlist:
+    """Random levelized netlist: inputs as constants, flops as copy gates ahead of the logic, logic in level order."""
+
+    def __init__(self, rng, size, inputs, flops, faults, observe_share, numbers=None, fault_base=0, reserved=()):
+        self.rng = rng
+        numbers = numbers or rng.sample([n for n in range(GATES) if n not in reserved], size)
+        self.inputs = numbers[:inputs]
+        self.flops = numbers[inputs:inputs + flops]
+        self.logic = numbers[inputs + flops:]
+        self.fanins = {}
+        self.truth = {}
+        self.used = {}
+        placed = list(self.inputs) + list(self.flops)
+        for gate in self.logic:
+            truth = rng.choice(TRUTH_CHOICES + [rng.getrandbits(16)])
+            count = 4
+            fanins = [rng.choice(placed[-64:] if rng.random() < 0.7 else placed) for _ in range(count)]
+            used = rng.choice([0b1111, 0b1111, 0b0111, 0b0011, 0b1011, 0b0101])
+            self.fanins[gate] = fanins
+            self.truth[gate] = truth
+            self.used[gate] = used
+            placed.append(gate)
+        self.data = {flop: rng.choice(self.logic) for flop in self.flops}
+        self.sites = {gate: [] for gate in numbers}
+        candidates = list(numbers)
+        for number in rng.sample(range(fault_base, fault_base + 4 * faults), faults):
+            gate = rng.choice(candidates)
+            if gate in self.inputs:
+                pin = 0
+            elif gate in self.flops:
+                pin = rng.choice([0, 1])
+            else:
+                pin = rng.choice([0] + [k + 1 for k in range(4) if (self.used[gate] >> k) & 1])
+            self.sites[gate].append(site(number & 0xFFFF, pin, rng.getrandbits(1)))
+            if len(self.sites[gate]) == 8:
+                candidates.remove(gate)
+        self.observed = [gate for gate in self.logic + self.flops if rng.random() < observe_share]
+        self.initialized = [flop for flop in self.flops if rng.random() < 0.9]
+
+    def simulate(self, case, cycles, reads=0.01):
+        for cycle in range(cycles):
+            if cycle:
+                case.cycle()
+            for flop in self.flops:
+                if cycle == 0 and flop in self.initialized:
+                    case.gate(flop, truth=self.rng.choice([TT_ZERO, TT_ONE]), sites=self.sites[flop])
+                else:
+                    case.gate(flop, (self.data[flop],), TT_COPY0, self.sites[flop])
+            for gate in self.inputs:
+                case.gate(gate, truth=self.rng.choice([TT_ZERO, TT_ONE]), sites=self.sites[gate])
+            for gate in self.logic:
+                case.gate(gate, self.fanins[gate], self.truth[gate], self.sites[gate], used=self.used[gate])
+                if self.rng.random() < reads:
+                    case.read(self.rng.choice([REG_STATUS, REG_SIM_CYCLE, REG_ID, self.rng.randrange(32)]))
+
+
+def case_random():
+    case = Case("random", 22)
+    rng = case.random
+    small = Netlist(rng, 300, 24, 30, 600, 0.05)
+    case.set_observe(small.observed)
+    small.simulate(case, 4)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 0xF)
+    case.clear()
+    case.set_observe(small.observed, False)
+    large = Netlist(rng, 1000, 60, 100, 1000, 0.04, numbers=rng.sample(range(GATES), 1000), fault_base=0x3000)
+    case.set_observe(large.observed)
+    large.simulate(case, 2)
+    case.read(REG_STATUS)
+    case.read(REG_SIM_CYCLE)
+    return case
+
+
+# OBSERVE AND DETECTION
+def case_observe_detect():
+    case = Case("observe_detect", 33)
+    gates = iter(range(4, GATES))
+    zero, unknown = 0, 1
+    case.set_observe(range(1024, 1100))
+
+    # many detections in every lane
+    case.gate(zero, truth=TT_ZERO)
+    faults = iter(range(0, 4096))
+    leaves = [next(gates) for _ in range(16)]
+    for gate in leaves:
+        leaf(case, gate, [next(faults) for _ in range(8)])
+    middles = []
+    for start in range(0, 16, 4):
+        gate = next(gates)
+        xor_gate(case, gate, leaves[start:start + 4], [site(next(faults), 0, 1) for _ in range(8)])
+        middles.append(gate)
+    result = xor_gate(case, 1024, middles, [site(next(faults), 0, 1) for _ in range(8)])
+    check(all(lane["detected"] for lane in result["lanes"]), "observe gate detects in every lane")
+    result = xor_gate(case, 1025, middles[:2])
+    check(sum(lane["length"] for lane in result["lanes"]) == 0, "detected faults are dropped")
+    xor_gate(case, 1026, [leaves[0], leaves[5], 1024])
+
+    # 1024 detections in lane 0 while lane 1 carries 1024 X entries
+    case.cycle()
+    case.gate(zero, truth=TT_ZERO)
+    numbers = iter(range(0x1000, 0x1400))
+    unknown_numbers = iter(range(0x2000, 0x2400))
+    makers = []
+    for _ in range(128):
+        group = lane_faults(0, [next(numbers) for _ in range(8)])
+        makers.append(lambda gate, group=group: leaf(case, gate, group))
+        group = lane_faults(1, [next(unknown_numbers) for _ in range(8)])
+        makers.append(lambda gate, group=group: x_leaf(case, gate, unknown, zero, group))
+    makers = makers[0::2] + makers[1::2]
+    level = []
+    for make in makers:
+        gate = next(gates)
+        make(gate)
+        level.append(gate)
+    while len(level) > 4:
+        case.cycle()
+        upper = []
+        for start in range(0, len(level), 4):
+            gate = next(gates)
+            xor_gate(case, gate, level[start:start + 4])
+            upper.append(gate)
+        level = upper
+    case.cycle()
+    result = xor_gate(case, 1030, [level[0], level[2], level[1], level[3]])
+    check(result["lanes"][0]["length"] == 1024 and result["lanes"][1]["length"] == 1024, "two full lists")
+    check(result["lanes"][0]["detected"] and not result["lanes"][1]["detected"], "lane 0 detects only")
+    case.cycle()
+    result = case.gate(next(gates), (1030,), TT_COPY0)
+    check(result["lanes"][0]["length"] == 0 and result["lanes"][1]["length"] == 1024, "all 1024 dropped")
+
+    # two detections in one bank with different words, then a gate that drops both
+    case.cycle()
+    case.gate(zero, truth=TT_ZERO)
+    first, second = 0x3005, 0x3105
+    pair = case.gate(1040, truth=TT_ZERO, sites=[site(f, 0, 1) for f in lane_faults(2, [first, second])])
+    check(pair["lanes"][2]["detected"], "pair detected")
+    between = lane_faults(2, [0x3008, 0x3010, 0x3022, 0x3043, 0x3080, 0x30A2, 0x30FF])
+    case.gate(200, truth=TT_ZERO, sites=[site(f, 0, 1) for f in between])
+    result = xor_gate(case, 201, [1040, 200])
+    check(result["lanes"][2]["length"] == 7, "both dropped in separate blocks")
+    result = case.gate(202, (1040,), TT_COPY0)
+    check(result["lanes"][2]["length"] == 1, "one block checks one word of the bank")
+    result = case.gate(203, (202,), TT_COPY0)
+
+    # a detected fault whose word loses against a later machine of its bank is still dropped
+    case.cycle()
+    case.gate(zero, truth=TT_ZERO)
+    target = 0x0F1
+    rival = 0x109
+    padding = [0x100, 0x102, 0x103, 0x104, 0x106, 0x107]
+    case.gate(1050, truth=TT_ZERO, sites=[site(target << 2 | 3, 0, 1)])
+    case.gate(210, truth=TT_ZERO, sites=[site(f, 0, 1) for f in lane_faults(3, padding + [rival])])
+
+    # one-block gates move the lane's LFSR to where the target loses at least four times
+    def wins_after(value):
+        count = 0
+        while (value >> 3) & 7:
+            value = lfsr_step(value)
+            count += 1
+        return count
+
+    while wins_after(case.tile.lanes[3].lfsr) < 4:
+        case.gate(209, truth=TT_ZERO, sites=[site(0x3FFF << 2 | 3, 0, 1)])
+    result = xor_gate(case, 211, [1050, 210])
+    previous = 211
+    losses = 0
+    for gate in range(212, 300):
+        if result["lanes"][3]["length"] == 7:
+            break
+        losses += 1
+        result = case.gate(gate, (previous,), TT_COPY0)
+        previous = gate
+    check(result["lanes"][3]["length"] == 7 and losses >= 3, "target lost a few times, then dropped")
+    case.gate(300, (previous,), TT_COPY0)
+    case.read(REG_STATUS)
+    return case
+
+
+# BACK-PRESSURE
+def case_backpressure():
+    case = Case("backpressure", 44)
+    rng = case.random
+    netlist = Netlist(rng, 500, 30, 40, 1600, 0.15)
+    case.set_observe(netlist.observed)
+    netlist.simulate(case, 3, reads=0.08)
+    return case
+
+
+# CYCLE BOUNDARIES
+def case_cycles():
+    case = Case("cycles", 55)
+    zero, one = 0, 1
+
+    def constants():
+        case.gate(zero, truth=TT_ZERO)
+        case.gate(one, truth=TT_ONE)
+
+    # cycle 0
+    constants()
+    case.gate(10, (one,), TT_COPY0, [site(f, 0, 0) for f in range(0, 8)])
+    case.gate(11, (zero,), TT_COPY0, [site(f, 0, 1) for f in range(8, 16)])
+    case.gate(12, (10, 11), TT_XOR2, [site(16, 0, 0)])
+    case.gate(13, (10,), TT_COPY0)
+
+    # cycle 1 reads cycle 0 after filling its own half
+    case.cycle()
+    constants()
+    for gate in range(100, 228):
+        case.gate(gate, (zero,), TT_COPY0, [site(1000 + 4 * (gate - 100) + l, 0, 1) for l in range(4)])
+    result = case.gate(20, (12,), TT_COPY0)
+    check(sum(lane["length"] for lane in result["lanes"]) == 17 and not result["stale"], "previous cycle readable")
+    case.gate(21, (10, 11, 12, 13), TT_OR4)
+    case.gate(14, (13,), TT_COPY0)
+    case.read(REG_SIM_CYCLE)
+
+    # cycle 2: 13 and 12 were last written in cycle 0, 14 in cycle 1
+    case.cycle()
+    constants()
+    result = case.gate(30, (13,), TT_COPY0)
+    check(result["stale"] and result["good"] == 1, "two cycles back is stale")
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 1)
+    case.read(REG_STATUS)
+    result = case.gate(31, (14, 2000), TT_OR2)
+    check(not result["stale"], "previous cycle and never written are not stale")
+    case.gate(32, (12, 14), TT_AND2, used=0b10)
+    case.read(REG_STATUS)
+
+    # cycle 3: a fanin last written three cycles earlier
+    case.cycle()
+    constants()
+    result = case.gate(40, (one, 11, zero, 10), TT_XOR4, [site(50, 2, 0)])
+    check(result["stale"], "three cycles back is stale")
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 0xF)
+
+    # cycles 4 to 10 write gate 60, the last gate of cycle 10
+    for cycle in range(4, 11):
+        case.cycle()
+        constants()
+        case.gate(50 + cycle, (one,), TT_COPY0, [site(200 + 4 * cycle, 0, 0)])
+        case.gate(60, (zero,), TT_COPY0, [site(300 + cycle, 0, 1), site(400 + cycle, 0, 1)])
+        if cycle < 10:
+            result = case.gate(61, (60,), TT_COPY0)
+            check(not result["stale"], "same cycle")
+
+    # cycle 11 reads it one cycle later, cycle 12 two cycles later
+    case.cycle()
+    constants()
+    result = case.gate(62, (60,), TT_COPY0)
+    check(not result["stale"] and sum(lane["length"] for lane in result["lanes"]) == 2, "one cycle later")
+    case.gate(63, (zero,), TT_COPY0, [site(500 + l, 0, 1) for l in range(4)])
+    case.cycle()
+    constants()
+    result = case.gate(64, (60, 62, 63, one), TT_OR4)
+    check(result["stale"], "last of cycle 10 read in cycle 12")
+    case.read(REG_STATUS)
+    case.read(REG_SIM_CYCLE)
+
+    # a flop that copies itself
+    case.gate(63, (63,), TT_COPY0)
+    case.cycle()
+    constants()
+    case.gate(63, (63,), TT_COPY0)
+    case.read(REG_STATUS)
+    return case
+
+
+# HEAP OVERFLOW
+def case_heap_overflow():
+    case = Case("heap_overflow", 66)
+
+    # 1024 one-entry lists in each lane fill the half exactly
+    fault = 0
+    for number in range(1024):
+        result = case.gate(number, truth=TT_ZERO, sites=[site(fault + l, 0, 1) for l in range(4)])
+        fault += 4
+        check(not any(lane["overflow"] for lane in result["lanes"]), "no overflow up to 1024")
+    case.read(REG_STATUS)
+    result = case.gate(1024, truth=TT_ZERO, sites=[site(fault + l, 0, 1) for l in range(4)])
+    check(all(lane["overflow"] for lane in result["lanes"]), "overflow at 1025")
+    case.read(REG_STATUS)
+    case.gate(1025, truth=TT_ZERO, sites=[site(fault + 4 + l, 0, 1) for l in range(2)])
+    case.gate(1026, truth=TT_ZERO)
+    case.gate(1027, (1024, 1023), TT_OR2)
+    case.write(REG_STATUS, 0xF)
+    case.read(REG_STATUS)
+
+    # the next cycle starts from an empty half
+    case.cycle()
+    result = case.gate(1028, (1024, 1023, 1022), TT_OR4, [site(fault + 8, 0, 1)])
+    check(not any(lane["overflow"] for lane in result["lanes"]), "recovered")
+    case.read(REG_STATUS)
+
+    # a long list that no longer fits while a short one still fits the open word
+    case.cycle()
+    faults = iter(range(1000, 16000))
+    case.gate(1300, truth=TT_ZERO, sites=[site(next(faults) << 2, 0, 1) for _ in range(4)])
+    case.gate(1301, truth=TT_ZERO, sites=[site(next(faults) << 2, 0, 1) for _ in range(5)])
+    case.gate(1302, truth=TT_ZERO, sites=[site(next(faults) << 2, 0, 1) for _ in range(3)])
+    for gate in range(1100, 1100 + 125):
+        case.gate(gate, truth=TT_ZERO, sites=[site(next(faults) << 2, 0, 1) for _ in range(8)])
+    case.gate(1306, truth=TT_ZERO, sites=[site(next(faults) << 2, 0, 1) for _ in range(4)])
+    result = case.gate(1303, (1300, 1301), TT_XOR2)
+    check(result["lanes"][0]["overflow"], "nine entries overflow")
+    result = case.gate(1304, (1302,), TT_COPY0, [site(next(faults) << 2, 0, 1)])
+    check(not result["lanes"][0]["overflow"] and result["lanes"][0]["length"] == 4, "fits the open word")
+    result = case.gate(1305, truth=TT_ZERO, sites=[site(next(faults) << 2, 0, 1)])
+    check(result["lanes"][0]["overflow"], "half full")
+    case.read(REG_STATUS)
+
+    # one list of 1024 entries, then one of 1025
+    case.cycle()
+    parts = []
+    for gate in range(1400, 1528):
+        case.gate(gate, truth=TT_ZERO, sites=[site(next(faults) << 2 | 1, 0, 1) for _ in range(8)])
+        parts.append(gate)
+    case.cycle()
+    level = []
+    for start in range(0, 128, 4):
+        gate = 1600 + start // 4
+        xor_gate(case, gate, parts[start:start + 4])
+        level.append(gate)
+    case.cycle()
+    upper = []
+    for start in range(0, 32, 4):
+        gate = 1700 + start // 4
+        xor_gate(case, gate, level[start:start + 4])
+        upper.append(gate)
+    case.cycle()
+    result = xor_gate(case, 1800, upper[:4])
+    result = xor_gate(case, 1801, upper[4:])
+    case.cycle()
+    result = xor_gate(case, 1803, [1800, 1801], [site(next(faults) << 2 | 1, 0, 1)])
+    check(result["lanes"][1]["overflow"], "1025 entries")
+    result = xor_gate(case, 1802, [1800, 1801])
+    check(result["lanes"][1]["length"] == 1024 and not result["lanes"][1]["overflow"], "1024 entries")
+    case.read(REG_STATUS)
+    return case
+
+
+# RESET IN TRAFFIC
+def case_reset_traffic():
+    case = Case("reset_traffic", 77)
+    rng = case.random
+    netlist = Netlist(rng, 200, 16, 20, 300, 0.1, reserved=(0, 900))
+    probe_fault = 0x0123
+
+    def campaign(cycles):
+        case.set_observe(netlist.observed + [900])
+        case.gate(0, truth=TT_ZERO)
+        result = case.gate(900, (0,), TT_COPY0, [site(probe_fault, 0, 1)])
+        check(result["lanes"][3]["detected"], "probe fault detected")
+        netlist.simulate(case, cycles, reads=0)
+
+    campaign(1)
+    case.reset(1)
+    case.read(REG_ID)
+    campaign(2)
+    case.drain()
+    case.reset(3)
+    case.gate(0, truth=TT_ZERO)
+    case.read(REG_STATUS)
+    campaign(1)
+    case.reset(8)
+    case.write(0, 1)
+    case.read(0)
+    campaign(1)
+    case.read(REG_SIM_CYCLE)
+    case.reset(40)
+    case.read(REG_SIM_CYCLE)
+    campaign(1)
+    case.reset(1)
+    campaign(1)
+    case.read(REG_STATUS)
+    return case
+
+
+# CAMPAIGNS
+def case_campaigns():
+    case = Case("campaigns", 88)
+    rng = case.random
+    first = Netlist(rng, 250, 16, 24, 400, 0.1, reserved=(5, 1400, 1500))
+    case.set_observe(first.observed + [1500])
+    first.simulate(case, 3)
+    case.gate(1400, truth=TT_ONE, sites=[site(0x2222, 0, 0)])
+    result = case.gate(1500, (1400,), TT_COPY0)
+    check(result["lanes"][2]["detected"], "detected in the first campaign")
+    case.read(REG_SIM_CYCLE)
+    case.read(REG_STATUS)
+
+    # the clear lands while gates are in flight
+    case.clear()
+    case.read(REG_SIM_CYCLE)
+    case.read(REG_STATUS)
+    case.read(first.observed[0] >> 6)
+    result = case.gate(first.flops[0], (first.data[first.flops[0]],), TT_COPY0)
+    check(result["good"] == 2 and sum(lane["length"] for lane in result["lanes"]) == 0, "old gate reads as X")
+    result = case.gate(1500, (1400,), TT_COPY0)
+    check(result["good"] == 2 and not any(lane["detected"] for lane in result["lanes"]), "no false detection")
+    case.gate(1400, truth=TT_ONE, sites=[site(0x2222, 0, 0)])
+    result = case.gate(1500, (1400,), TT_COPY0)
+    check(result["lanes"][2]["detected"], "reported again after the clear")
+
+    second = Netlist(rng, 250, 16, 24, 400, 0.1, numbers=first.inputs + first.flops + first.logic)
+    case.set_observe(second.observed)
+    second.simulate(case, 3)
+    case.read(REG_SIM_CYCLE)
+
+    # a clear right after a cycle start, with nothing else between
+    case.cycle()
+    case.clear()
+    case.gate(5, (first.logic[-1], first.logic[-2]), TT_OR2, [site(0x4444, 1, 1)])
+    case.read(REG_SIM_CYCLE)
+    return case
+
+
+# DEPENDENT GATES
+def case_dependent():
+    case = Case("dependent", 99)
+    rng = case.random
+
+    # previous cycle: 256 sources, 64 in each bank
+    fault = iter(range(0, 60000, 3))
+    for gate in range(256):
+        sites = [site(next(fault), 0, rng.getrandbits(1)) for _ in range(rng.randrange(3))]
+        case.gate(gate, truth=rng.choice([TT_ZERO, TT_ONE]), sites=sites)
+    case.cycle()
+
+    # every gate at index i + 20 reads the gate at index i, the other fanins come from the previous cycle
+    first = case.index()
+    issued = []
+    for i in range(400):
+        gate = 256 + i
+        fanins = [rng.randrange(64) * 4 + b for b in range(4)]
+        if i >= 20:
+            dependent = issued[i - 20]
+            fanins[dependent & 3] = dependent
+        truth = rng.choice([TT_AND4, TT_OR4, 0x7FFF, 0x0001, TT_XOR2, TT_MUX])
+        sites = [site(next(fault), rng.randrange(5), rng.getrandbits(1))] if rng.random() < 0.3 else []
+        result = case.gate(gate, fanins, truth, sites)
+        check(max(case.lengths(gate)) <= 8, "short lists")
+        issued.append(gate)
+    last = case.index() - 1
+    case.drain()
+    case.idle(40)
+
+    # bank conflicts and back-to-back dependent gates
+    conflict_first = case.index()
+    for i in range(200):
+        gate = 700 + i
+        bank = rng.randrange(4)
+        fanins = [rng.randrange(64) * 4 + bank for _ in range(4)]
+        if i and rng.random() < 0.5:
+            fanins[rng.randrange(4)] = 700 + i - rng.randrange(1, min(i, 4) + 1)
+        if rng.random() < 0.2:
+            fanins[1] = fanins[0]
+        case.gate(gate, fanins, rng.choice([TT_AND4, TT_OR4, TT_XOR4, TT_MUX]),
+                  [site(next(fault), rng.randrange(5), rng.getrandbits(1))] if rng.random() < 0.3 else [])
+    conflict_last = case.index() - 1
+    case.notes = [f"dependent: gates 20 events after their fanin at lines {first} to {last}",
+                  f"dependent: bank conflicts and back-to-back dependents at lines {conflict_first} to {conflict_last}"]
+    return case
+
+
+# WORKLOAD
+def ring_gates(case, rng, sources, targets, observe_every=0, budget=3):
+    """One simulated cycle of gates whose four fanins come from the previous cycle in four different banks.
+
+    Fanins are drawn until every lane merges at most 8 entries, so each lane's fanin lists fit a heap word.
+    """
+    banks = [[gate for gate in sources if gate & 3 == b] for b in range(4)]
+    lengths = {gate: case.lengths(gate) for gate in sources}
+    for position, gate in enumerate(targets):
+        for _ in range(200):
+            fanins = [rng.choice(banks[b]) for b in range(4)]
+            rng.shuffle(fanins)
+            totals = [sum(lengths[f][l] for f in fanins) for l in range(LANES)]
+            if max(totals) <= 8 - budget:
+                break
+        else:
+            raise RuntimeError("no short fanin set")
+        sites = []
+        for _ in range(rng.randrange(budget + 1)):
+            sites.append(site(case.fault, 0, rng.getrandbits(1)))
+            case.fault = (case.fault + rng.randrange(1, 8)) & 0xFFFF
+        truth = rng.choice([TT_AND4, TT_OR4, 0x7FFF, 0x0001, TT_MUX, 0xFF00, 0x8000])
+        result = case.gate(gate, fanins, truth, sites)
+        check(not any(lane["overflow"] for lane in result["lanes"]), "short-list phase overflow")
+
+
+def case_workload(folder):
+    case = Case("workload", 1010)
+    rng = case.random
+    case.fault = 0x4000
+    phases = []
+
+    def phase(name, body):
+        case.drain()
+        case.idle(64)
+        first = case.index()
+        merged = case.merged()
+        body()
+        phases.append((name, first, case.index() - 1, case.merged() - merged))
+
+    # setup: 256 constant sources
+    rings = [list(range(256 * r, 256 * (r + 1))) for r in range(8)]
+    for gate in rings[0]:
+        sites = [site(case.fault + j, 0, 1) for j in range(rng.randrange(3))]
+        case.fault += 4
+        case.gate(gate, truth=rng.choice([TT_ZERO, TT_ONE]), sites=sites)
+
+    def short_lists():
+        for r in range(1, 13):
+            case.cycle()
+            count = 256 if r < 12 else 184
+            ring_gates(case, rng, rings[(r - 1) % 8], rings[r % 8][:count])
+
+    phase("short_lists", short_lists)
+
+    # two lists of 384 entries a lane over faults 0 to 3071, built one level a cycle
+    gates = iter(range(GATES))
+    roots = []
+    case.cycle()
+    for base in (0, 1536):
+        makers = [lambda gate, base=base, g=g: leaf(case, gate, range(base + 8 * g, base + 8 * g + 8))
+                  for g in range(192)]
+        roots.append(makers)
+    levels = []
+    for makers in roots:
+        level = []
+        for make in makers:
+            gate = next(gates)
+            make(gate)
+            level.append(gate)
+        levels.append(level)
+    while len(levels[0]) > 1:
+        case.cycle()
+        for index, level in enumerate(levels):
+            upper = []
+            for start in range(0, len(level), 4):
+                gate = next(gates)
+                xor_gate(case, gate, level[start:start + 4])
+                upper.append(gate)
+            levels[index] = upper
+    first_root, second_root = levels[0][0], levels[1][0]
+    check(case.lengths(first_root) == [384] * 4 and case.lengths(second_root) == [384] * 4, "long sources")
+    case.cycle()
+
+    def long_lists():
+        for i in range(40):
+            gate = 1800 + i
+            if i in (10, 30):
+                result = xor_gate(case, gate, [first_root, second_root, first_root])
+            else:
+                result = xor_gate(case, gate, [first_root, second_root, first_root, second_root])
+            check(not any(lane["overflow"] for lane in result["lanes"]), "long-list phase overflow")
+
+    phase("long_lists", long_lists)
+
+    # single gates spaced apart
+    case.cycle()
+    for gate in rings[0]:
+        case.gate(gate, truth=rng.choice([TT_ZERO, TT_ONE]), sites=[site(case.fault, 0, 1)])
+        case.fault += 1
+
+    def latency():
+        for i in range(40):
+            if i:
+                case.idle(40)
+            ring_gates(case, rng, rings[0], [rings[1][i]])
+
+    phase("latency", latency)
+
+    # short lists with one observe gate in ten
+    observed = [gate for r in (2, 3, 4, 5) for gate in rings[r][5::10]]
+    case.set_observe(observed)
+    case.cycle()
+    for gate in rings[1]:
+        case.gate(gate, truth=rng.choice([TT_ZERO, TT_ONE]),
+                  sites=[site(case.fault + j, 0, rng.getrandbits(1)) for j in range(rng.randrange(3))])
+        case.fault += 4
+
+    def observe():
+        for r in (2, 3, 4, 5):
+            case.cycle()
+            ring_gates(case, rng, rings[r - 1], rings[r])
+
+    phase("observe", observe)
+    detections = sum(1 for word in case.results if word & 3 == 1)
+    check(detections >= 50, "observe phase has detection words")
+
+    with open(os.path.join(folder, "workload.phases.txt"), "w") as handle:
+        handle.write(f"# Generated by {GENERATOR}. One line per phase: name, first and last event line of the phase\n")
+        handle.write("# in workload.ev.hex (counted from 0), and the entries entering the lanes' mergers (fanin list\n")
+        handle.write("# entries and sites, summed over the four lanes).\n")
+        for name, first, last, merged in phases:
+            handle.write(f"{name} {first} {last} {merged}\n")
+    return case
+
+
+CASES = [
+    ("directed", case_directed, "gate kinds, X inputs, unused fanins, sites on every pin, site errors, duplicate sites, "
+                                "every configuration register"),
+    ("random", case_random, "random levelized netlists with flops, faults and observe gates"),
+    ("observe_detect", case_observe_detect, "L1 (1024 detections in lane 0 beside a 1024-entry list in lane 1), "
+                                            "O5, a detected fault whose bitmap word keeps losing"),
+    ("backpressure", case_backpressure, "L2 (run with random res_ready)"),
+    ("cycles", case_cycles, "L4, cycle boundaries, stale fanins two and three cycles back"),
+    ("heap_overflow", case_heap_overflow, "O1, overflow of short and long lists, recovery at the next cycle"),
+    ("reset_traffic", case_reset_traffic, "L3, L5, resets of 1, 3, 8 and 40 cycles in traffic"),
+    ("campaigns", case_campaigns, "campaign clear without reset, old gates read as X"),
+    ("dependent", case_dependent, "B3 (dependent gate 20 events after its fanin), bank conflicts"),
+    ("workload", case_workload, "O2, O3, O4, B3 (sustained workload, phases in workload.phases.txt)"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", nargs="?", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    folder = arguments.folder
+    os.makedirs(folder, exist_ok=True)
+
+    lines = [
+        f"# Generated by {GENERATOR}, as is every NAME.ev.hex, NAME.res.hex and workload.phases.txt here.",
+        f"# Regenerate with: python3 {GENERATOR} tests/cases",
+        "# One case a line: NAME, then what it covers.",
+    ]
+    for name, make, covers in CASES:
+        if arguments.only and name not in arguments.only:
+            continue
+        case = make(folder) if name == "workload" else make()
+        case.finish(folder)
+        for note in getattr(case, "notes", []):
+            lines.append(f"# {note}")
+        lines.append(f"{name} {covers}")
+        print(f"{name}: {len(case.items)} items, {len(case.results)} results")
+    if not arguments.only:
+        with open(os.path.join(folder, "index.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
