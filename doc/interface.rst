@@ -869,8 +869,9 @@ free. Only throughput depends on these outcomes, except where a row says otherwi
        not yet issued.
    * - Scoreboard
      - A gate event whose own gate number is still in flight
-     - It does not wait for its own gate. The writes of both land in stream order, and the later one holds. A gate
-       that reads itself as a fanin sees its entry from before this event.
+     - It does not wait for the earlier event of its own gate, beyond a limit on writes outstanding that costs only
+       cycles. The writes of both land in stream order, and the later one holds. A gate that reads itself as a fanin
+       sees its entry from before this event.
    * - Heap copy and its two ways
      - A fanin list read and the lane's heap write in the same copy and cycle
      - The write goes to the way that the read does not use, and the read returns the word as it was. An append fills

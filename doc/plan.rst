@@ -1,0 +1,749 @@
+Specification
+=============
+
+MORAY-FSE is one tile of a concurrent fault simulator in ASAP7 at 1.2 GHz. It takes a stream of gate events in level
+order, evaluates the good machine once per gate, keeps for each gate a sorted list of the faulty machines whose value
+differs from the good one, and sends one result per gate. The tile is one clock domain. It holds 64 SRAM macros and
+about 300,000 placed cells, in two hardened partition types under a top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 52
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``fse_tile``
+     - 1
+     - Receive and decode, configuration registers, observe table, reset, result queues, detection queues, assembly
+   * - partition
+     - ``fse_front``
+     - ``u_front``
+     - Gate directory, scoreboard, age flags, good-machine evaluation, site checks, merge commands, directory
+       write-back
+   * - partition
+     - ``fse_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - Fault-list heap, merge tree, join and evaluation, bitmap check, drop, compaction, detection
+
+The formats, registers, ports and the exact function are in the interface description.
+
+Operation
+---------
+
+A gate event passes through the tile once, in stream order, and is never reordered:
+
+#. Receive registers the event, decodes its kind and looks up the gate's observe bit. A configuration access to
+   OBSERVE, CONTROL, SIM_CYCLE or ID is done here, and a STATUS access takes its place in the result queue. Gates,
+   cycle starts and CLEAR go on to the front end.
+#. The front end checks the scoreboard, reads the used fanins from the directory, evaluates the good machine, checks
+   and sorts the sites, and broadcasts one merge command to all four lanes.
+#. Each lane reads its four fanin lists from its heap, merges them in a tree, merges in the gate's sites, joins the
+   entries of each fault into one machine, evaluates it, drops converged and detected machines, writes the survivors
+   to its heap and answers with the new list's locator. At an observe gate it also sends its detections.
+#. The front end writes the gate's directory entry once all four lanes have answered.
+#. The assembly in the top takes each gate's detection words, lane by lane, and then its gate result, and sends them
+   east in stream order.
+
+Flip-flops of the simulated netlist are ordinary events, ordered by the array compiler. The tile needs no knowledge of
+them.
+
+Pipeline and latency
+--------------------
+
+The latency target is counted in register stages from the west pins to the east pins. Every partition port is
+registered inside its partition, and a hop between partitions is one cycle of top-level wire. Edge e is the edge at
+which the event is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 56 12 14
+
+   * - Reg
+     - Stage
+     - Level
+     - Loads at
+   * - 1
+     - Input register
+     - top
+     - e
+   * - 2
+     - Decode, observe lookup, front end input register
+     - top, front
+     - e+1
+   * - 3
+     - Way table, scoreboard and bank crossbar to the directory macro (the macro's input register)
+     - front
+     - e+2
+   * - 4
+     - Directory data register
+     - front
+     - e+3
+   * - 5
+     - Good-machine evaluation, command build, command output register
+     - front
+     - e+4
+   * - 6
+     - Lane command input register (after one cycle of top-level wire)
+     - lane
+     - e+5
+   * - 7
+     - Heap way table to the heap macro
+     - lane
+     - e+6
+   * - 8
+     - Heap data register, rotated by the start offset
+     - lane
+     - e+7
+   * - 9, 10
+     - First merge level (two mergers)
+     - lane
+     - e+8, e+9
+   * - 11, 12
+     - Second merge level
+     - lane
+     - e+10, e+11
+   * - 13, 14
+     - Site merge
+     - lane
+     - e+12, e+13
+   * - 15
+     - Join and evaluation, bitmap word choice
+     - lane
+     - e+14
+   * - 16
+     - Detected filter (bitmap read data)
+     - lane
+     - e+15
+   * - 17
+     - Drop, compaction, heap write, result output register
+     - lane
+     - e+16
+   * - 18
+     - Assembly input register (after one cycle of top-level wire)
+     - top
+     - e+17
+   * - 19
+     - Output register
+     - top
+     - e+18
+
+The levels hold 3 registers in the top, 4 in the front end and 12 in a lane, 19 in all. The gate result is on the
+east pins from edge e+18 and is taken at edge e+19 when ``res_ready`` is 1, so the latency is 19 cycles.
+
+The bound is 20 because the array scheduler issues a dependent gate 20 cycles after its fanin and expects the
+fanin's directory entry to be written by then, so that the scoreboard does not hold the gate. The fanin's locators reach the front end's write-back register at edge e+17 (the
+same hop as the assembly's), and the directory write and the scoreboard release happen at edge e+18. The dependent
+event is taken at edge e+20 at the earliest, and its directory read is latched at edge e+22, four edges after the
+write. A read latched at e+19 would already see the new entry, so the interlock has three cycles to spare. A station on
+the write-back path costs one of them, and a station on the command or result path costs the one spare cycle of the
+latency. The first floorplan has no station. One is added only on a hop that fails timing.
+
+A list longer than MW entries adds one cycle in each merger for each further block, so gates with long lists take
+longer. The latency figure is taken in an uncontended phase with short lists.
+
+Throughput
+----------
+
+The workload prints three figures, and their goals are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Figure
+     - Goal
+     - Measured as
+   * - ``FIGURE gates_per_kcycle``
+     - at least 1000
+     - Gate events taken per 1,000 cycles in the short-list phase
+   * - ``FIGURE merged_per_kcycle``
+     - at least 32000
+     - Merged entries per 1,000 cycles over all lanes in the long-list phase
+   * - ``FIGURE latency_cycles``
+     - at most 20
+     - Longest count from the edge an event is taken to the edge its gate result is taken, in an uncontended phase
+
+A merged entry is one position of the bitmap check, that is one entry of a fanin list or one site, as it leaves the
+root of a lane's tree.
+
+Short lists. The tile takes one gate every cycle when all of these hold:
+
+- the used fanins of each gate fall in four different directory banks (or share gate numbers),
+- in each lane, the gate's fanin lists and sites come to at most MW positions (so each list is in one heap word),
+- no gate is taken less than 20 cycles after a fanin it reads, and ``res_ready`` stays 1.
+
+A merger loads and merges the first blocks of both its inputs in a gate's first cycle, so a gate with at most MW
+entries passes each merger in one cycle. Each further used fanin in a bank costs one cycle. Up to three gate results
+share a result word, so the east port keeps up with one gate a cycle even when detection words take some of its
+cycles.
+
+Long lists. The root of each lane's tree delivers at most MW = 8 merged entries a cycle, so the tile delivers 32 a
+cycle when the lanes are equally loaded. Fault numbers interleave across the lanes by their low two bits, so a
+campaign numbered from zero loads them equally. A lane with P positions for a gate takes ceil(P / 8) cycles at its
+root. As an example, four fanin lists of 256 entries each in every lane give 1,024 positions, 128 cycles a lane and
+4,096 merged entries across the tile in those 128 cycles. Each heap copy reads one word, 8 entries, a cycle, which
+keeps a first-level merger's inputs full. The heap writer stores one word a cycle, matching the root.
+
+The lanes run apart from each other by up to the depth of their command and detection buffers. The assembly takes
+gates in stream order, so a lane with a long list holds the results of later gates but not the other lanes' work.
+
+Units
+-----
+
+Top
+~~~
+
+- Receive: the input register with a skid buffer behind it, and ``ev_ready`` from a register. An event is taken only
+  while the result queue has room for its result, which is why the assembly's response links need no ready.
+- Configuration: the OBSERVE registers (2,048 flops, read by gate number at receive), SIM_CYCLE, ID and the CLEAR
+  decode. STATUS lives at the assembly.
+- Result queue: one entry for each gate result or configuration read word in flight, in stream order. A STATUS access
+  takes an entry too, so it acts at the assembly in order.
+- Detection queues: one a lane, each with room for LINK_SLACK beats after it lowers ``cmd_det_ready``. A full queue
+  stops only its lane.
+- Assembly: for the oldest entry it waits for the four lanes' responses, sends the gate's detection words (lane 0 to
+  3, packed 14 faults a word), then the gate result. Queued gate results are packed up to three a word.
+- Output register: ``res_ready`` from the pin drives its hold in the same cycle, and a two-entry buffer behind it
+  keeps the queue's read registered.
+- Reset: the input register for ``rst_n``, the west reset register with its stretch counter, and the reset pipeline to
+  each partition and to the east strip.
+
+Front end
+~~~~~~~~~
+
+- State table in flops for each gate: valid, way, the two age flags (current and last) and a two-bit scoreboard count
+  of directory writes outstanding. It is split by bank, 512 gates a bank, so each bank reads one gate a cycle.
+- Scoreboard: issue adds one to the issuing gate's count and the directory write subtracts one. A gate waits while a
+  used fanin has a count above 0, and also while its own count is 3, which only limits throughput. Fanins that share
+  a bank are read in successive cycles before the gate issues.
+- Age flags: issue sets the gate's current flag. A cycle start, at the same issue point and so in stream order,
+  copies every current flag to last and clears current.
+- Site checks and sort: the count, pin and duplicate checks and an 8-input bitonic sort by fault number run beside the
+  directory read, over its three cycles.
+- Good-machine evaluation and command build in one stage. A command goes out only in a cycle where the front end's
+  copies of all four lanes' ready are 1.
+- Write-back queue: one entry for each gate issued, holding the gate number and good value until all four locators
+  have come back. The lanes answer in command order, so each lane fills the oldest entry it has not answered. The
+  complete oldest entry is written to the directory, one a cycle.
+- CLEAR: the front end stops issuing, waits until the write-back queue is empty, clears every valid bit and age flag
+  in one cycle, and sends CMD_CLEAR to the lanes.
+
+Lane
+~~~~
+
+- Command input register and a command buffer with room for LINK_SLACK beats after ``rsp_ready`` falls.
+- Heap read: one list a fanin, each from its own heap copy, one word a cycle, through the copy's way table. The word
+  is rotated by the locator's start offset, since only a short list starts off offset 0.
+- Merge tree: three two-way bitonic mergers of MW entries join the four fanin lists in two levels, and a fourth
+  merges in the sorted sites. A merger's block select (compare the last fault numbers of its two current blocks, take
+  the next block, advance) closes in one cycle, because pipelining it would halve throughput. The bitonic network
+  behind it takes two register stages.
+- Join and evaluation: adjacent positions of one fault form one machine, with missing inputs taken from the fanin good
+  values and sites applied. The same stage chooses the bitmap word a bank for the block by the rule of the interface
+  description, section Bitmap check.
+- Detected filter, drop and compaction: the bitmap word (with forwarding) drops detected machines, converged machines
+  are dropped, and the survivors are packed into MW-entry words for the heap writer.
+- Heap writer: the open word in a register, rewritten whole when a short list is appended, and the next-word pointer
+  of the half. It writes a list's words before the response that carries its locator leaves the lane.
+- Detection: at an observe gate the detections go out as beats of up to MW lane numbers, and their bits go to the
+  bitmap's write port or pending register.
+- LFSR, one a lane, stepped once for each block at the bitmap check, seeded by reset and CMD_CLEAR.
+- Bitmap clear after reset and at CMD_CLEAR: all four banks, one word a cycle, 64 cycles. ``rsp_ready`` stays 0 until
+  the clear after reset is done. At CMD_CLEAR the lane finishes every earlier gate, clears, and takes commands from the
+  buffer again when done.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 52
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Gate directory
+     - ``fakeram_256x128``
+     - 16 in ``u_front``
+     - 4 banks by gate number bits 1:0. A bank holds 512 gates as two pairs (gate bit 10), and a pair is two ways of
+       256 words (address gate bits 9:2).
+   * - List heap
+     - ``fakeram_256x128``
+     - 8 in each lane
+     - 4 copies, one a fanin read port. A copy is two ways of 256 words, each a whole heap.
+   * - Detected-fault bitmap
+     - ``fakeregfile_64x64``
+     - 4 in each lane
+     - One bank a macro (lane number bits 1:0), 64 words (bits 13:8) of 64 bits (bits 7:2)
+
+The 256x128 macros are single-port and have no write mask, but a bank or a copy must take a read and a write in one
+cycle. Each pair therefore has two macros, its two ways, over the same addresses, and a way table in flops records
+which way holds the current copy of each word. A write goes to the way that no read uses in that cycle, and the way
+table then points to it. Every write is a whole word.
+
+Directory
+~~~~~~~~~
+
+A directory word holds the good value (2 bits) and four locators (88 bits), 90 of its 128 bits. Valid, way, age flags
+and the scoreboard count stay in flops, so reset and CLEAR need no macro access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use in every cycle
+   * - Pair, read
+     - At most one fanin read, when the bank's read of this cycle falls in this pair. It goes to the way in the way
+       table.
+   * - Pair, write
+     - At most one directory write for the whole directory, from the oldest complete write-back entry. It goes to the
+       way that the read does not use, or, with no read in the pair, to the way that does not hold the gate. The way
+       bit flips at the same edge.
+   * - Both ways idle
+     - Chip enable low, so an idle macro draws no access power.
+
+A read and a write of one gate never meet, because a reader waits for the scoreboard.
+
+Heap
+~~~~
+
+A heap word is MW entries of 16 bits, 128 bits, one macro row. A lane's heap is 256 words, and bit 7 of the address is
+the simulated-cycle parity, so each half is 128 words, or 1,024 entries at MW 8. One cycle's lists go into one half
+while the previous cycle's lists are read from the other, and a half is reused two cycles later.
+
+Lists are packed by entry (the rules are in the interface description, section Heap space and overflow). A short list
+goes into the open word if it fits and never spans two words. With lists of one entry a half therefore takes all 1,024
+before it overflows, where one word a list would have run out at 128 lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use in every cycle
+   * - Copy k, read
+     - At most one word of fanin k's list, through copy k's way table. A list of w words takes w cycles.
+   * - Copy k, write
+     - At most one word, the same word to all four copies, each to the way that its own read does not use. Copy k's
+       way bit for the word flips at the same edge, so the four copies' way tables can differ.
+
+The way table is 1 bit a word and copy, 1,024 flops a lane. An append rewrites the open word with the old entries and
+the new ones, and a read of an older list in that word in the same cycle gets the old version, which holds the same
+entries.
+
+Age of a list. The age flags are set at issue in the front end, in stream order with the cycle-start shift, and not
+at write-back. Take a gate G issued in cycle c whose write-back lands after the next cycle start. Its current flag was
+set at issue and is moved to last by that cycle start, so a reader in cycle c+1 finds the last flag set and reads
+the old half, where G's list was written because the lane flips its parity in command order. In cycle c+2 G has neither flag
+and reads as stale, as its half is being rewritten. Had the flag been set at write-back, G would have looked one cycle
+younger, and a reader in cycle c+2 would have taken a list from a half already in reuse.
+
+Bitmap
+~~~~~~
+
+The 64x64 register files are 1R1W with a bit mask. Our model of the macro returns the old word for a read and a
+write of the same word in one cycle, and the design relies on nothing else there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use in every cycle
+   * - Bank, read
+     - At most one word, the word chosen for this bank at the current block. Idle in a block with no machine of the
+       bank.
+   * - Bank, write
+     - At most one masked write: a clear word (64 cycles after reset or CMD_CLEAR, all banks at once), a detection
+       word of the current block, or the pending register retiring in a cycle with no other write.
+   * - Pending register
+     - One word address and mask a bank. A detection word that finds the write port busy waits here. It takes part in
+       the forwarding compare like a write in flight.
+
+The check ORs into the read data the bits of every write to the same word still in flight, from the write port and
+the pending register, so a detection at one gate is seen by the next gate's check. The detection stage stops for one
+cycle only when a bank needs a further write while its pending register is full. Where a block's machines of one bank
+need two words, only one is read. The other machines are kept at this gate and are checked again at their next gate.
+The start slot of the choice comes from the lane's LFSR, so a fault cannot lose the choice at every gate as a fixed
+priority would let it.
+
+Sizing
+------
+
+``MERGE_WIDTH`` (entries a cycle a lane) is set to 8 in the package. Bitonic networks need a power of two, so the only
+other width in the accepted range is 4. Width 8 is kept unless a level exceeds its locked cell ceiling or the sign-off
+machine's capacity, about 110,000 synthesized cells in one level. The throughput goal of 32,000 merged entries per
+1,000 cycles is locked: at width 4 each lane delivers 4 a cycle and the tile 16, half the goal, which would then stand
+as a listed miss. A width below 8 is therefore never chosen to come nearer a total cell estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 36
+
+   * - Level
+     - Estimate (placed cells)
+     - Ceiling
+     - Basis
+   * - ``fse_lane``
+     - 60,000 each
+     - 120,000
+     - A count of units at width 8, about 40,000 synthesized and 61,000 placed with repair, hold buffers on the
+       macro inputs and the clock tree
+   * - ``fse_front``
+     - 40,000
+     - 80,000
+     - State table of about 12,300 flops, its read multiplexers, write-back queue and command build
+   * - ``fse_tile``
+     - 25,000
+     - 50,000
+     - Observe table, queues, assembly and reset
+   * - All
+     - 305,000
+     -
+     - Four lanes, front end and top
+
+Every level is estimated at half its ceiling or less, and the lane's synthesized estimate is well under the machine's
+capacity.
+The first synthesis cell count of each level is entered in the run records, and this rule is applied to it.
+
+Floorplan
+---------
+
+The figures here are the plan's estimates. The outline is fixed at RTL freeze from the measured cell area and the
+starting utilizations, 62% for the lane and 60% for the front end.
+
+Macros
+~~~~~~
+
+- ``fakeram_256x128`` is 16.72 x 84.0 um. All 267 signal pins are on its west edge on M4, and it blocks M1 to M4.
+  Placed upright, two mirrored macros face each other across one pin channel, and their backs abut the next pair.
+- ``fakeregfile_64x64`` is 8.36 x 28.0 um.
+- A pin channel of 14 um takes the pins of both macros and their hold buffers. A narrower channel cannot, because
+  the macros block M1 to M4 on both sides.
+
+Front end outline
+~~~~~~~~~~~~~~~~~
+
+The front end is about 190 x 245 um. Its 16 macros stand in two rows of eight along its north and south edges, in
+mirrored pairs. A pair is 16.72 + 14 + 16.72 = 47.4 um wide, and four pairs give 189.8 um. The two rows take
+2 x 84 = 168 um of the height, and the logic band between them is 77 um tall, level with the spine, so the command
+pins on the east edge face the spine directly.
+
+The area outside the macros is 190 x 245 - 16 x 16.72 x 84 = 46,550 - 22,472 = 24,078 um2, including the eight pin
+channels. At 60% it takes 14,450 um2 of cells, about 0.36 um2 for each of 40,000 cells. The front end's outline is set
+by its macros and channels, not its cells. If the measured cell area is lower, the logic band is made shorter at RTL
+freeze.
+
+Pins: ``in_``, ``rst_n`` and the scan pins on the west edge, and ``clk``, ``cmd_`` and ``wb_`` on the east edge, all
+within the logic band.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is about 220 x 146 um. The eight heap macros stand in mirrored pairs along the edge away from the spine,
+189.8 x 84 um. The four bitmap macros stand beside them in two columns of two, 2 x 8.36 um wide and 2 x 28 = 56 um
+tall, in the 30 um left at the end of the row. The logic band, 62 um tall, runs along the spine edge with every
+signal pin. Data comes in at the pins, goes out to the heap, comes back through the merge tree and leaves at the pins.
+
+The area outside the macros is 220 x 146 - 8 x 1,404.5 - 4 x 234.1 = 32,120 - 11,236 - 936 = 19,948 um2. At 62% it
+takes 12,370 um2 of cells, about 0.21 um2 for each of 60,000 cells.
+
+Pins: the ``cmd_`` pins and ``lane_id`` along the west half of the spine edge, since commands come from the west,
+and the ``rsp_`` pins along the east half, since responses go east. Clock, reset and scan pins are on the same edge.
+
+Tile outline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West strip
+     - 0 to 16
+     - Receive, input register, ``ev_ready``, reset registers
+   * - Front end column
+     - 16 to 206
+     - ``u_front`` (y 50 to 295), configuration and observe table in the bands above and below it
+   * - Channel
+     - 206 to 218
+     - No logic
+   * - West lane column
+     - 218 to 438
+     - ``u_lane0`` north (R0), ``u_lane1`` south (MX)
+   * - Channel
+     - 438 to 450
+     - No logic, scan to the south pins
+   * - East lane column
+     - 450 to 670
+     - ``u_lane2`` north (R0), ``u_lane3`` south (MX)
+   * - East strip
+     - 670 to 700
+     - Result queue, detection queues, assembly, output register
+
+The width is 16 + 190 + 12 + 220 + 12 + 220 + 30 = 700 um. The height is 146 + 50 + 146 = 342 um for two lanes and
+the spine, with 1.5 um at the north and south edges, 345 um in all, so the tile is about 2:1 along west-east.
+
+The north lanes are placed R0 with their pins on their south edge. The south lanes are MX, mirrored about the x axis,
+so their pins face the spine too and keep their west-to-east order. One pin assignment serves all four placements.
+
+Channels between partitions, other than the spine, hold no logic and are at most 12 um wide. The scan pins sit along
+the south edge below the front end's lower band and at the feet of the two channels, and ``clk`` at x 350.
+
+Spine
+~~~~~
+
+The spine runs west to east between the north and south lanes, y 146 to 196, 50 um tall. It carries the command
+broadcast, the write-back and the responses, and has room for stations where a hop needs one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cross-section
+     - Wires
+   * - Front end to west column
+     - Command 215 common + 4 x 88 locators = 567, write-back 4 x 23 = 92, readies 4: 663
+   * - Between the columns
+     - Command 215 + 2 x 88 = 391, write-back 2 x 23 = 46, west column responses 2 x 160 = 320, readies 4: 761
+   * - East column to east strip
+     - Responses 4 x 160 = 640, readies 4: 644
+
+The common command fields are 215 bits and a lane's response is 160 bits (the ports' widths in the interface
+description). The busiest section has about 760 wires. The top routes them on M4 and M6, the horizontal layers at
+48 nm and 64 nm pitch, which give 50 / 0.048 = 1,041 and 50 / 0.064 = 781 tracks, about 1,800 in all. The busiest
+section uses about 42% of them.
+
+Hop length. The longest hops are the front end's command pins (x 206) to the east column's command pins (about
+x 560), the east column's write-back back to the front end, and the west column's responses to the east strip, all
+about 360 um.
+
+Layers
+~~~~~~
+
+- Partitions route signals to M6 and put their power pins on M6.
+- The top routes signals to M7 and puts its power straps on M8 and M9 only, which reach the partitions' M6 pins
+  through via stacks.
+
+Clock
+-----
+
+The single clock ``clk`` enters at the middle of the south edge (x 350). The top's trunk runs north on M7 over the
+west lane column, which routes only to M6, to the spine (about 171 um), then west and east along the spine. Its
+branches end at each partition's ``clk`` pin and at the register groups of the west and east strips. The longest
+branch, to the receive registers in the west strip, is about 171 + 342 = 513 um, and the one to the output registers
+in the east strip about 171 + 335 = 506 um. A pin at the west edge would have needed about 690 um to the output
+registers.
+
+Each partition has its own clock tree, and the SRAM clock pins hang on its register tree. The top balances the
+partitions' insertion delays, read from their abstracts, against its own registers, so that the port registers of
+every level sit near one mean clock arrival. Every port budget is counted from that mean arrival, and the skew of the
+port registers is checked in sign-off.
+
+Clock gates (``fse_clock_gate``) stand before each register group with an enable: pipeline stages, stations, the
+state and way tables. Their test enable is ``scan_en``.
+
+Budgets
+-------
+
+The functional period is 833 ps with 25 ps of setup uncertainty and 8 ps of hold uncertainty, so 808 ps is left for
+a path.
+
+Tile ports. The outside delays are fixed, and the inside gets what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 38
+
+   * - Ports
+     - Mode
+     - Outside (max)
+     - Inside
+   * - ``ev_valid``, ``ev_data``, ``rst_n`` in, ``ev_ready`` out
+     - func
+     - 330 ps
+     - 833 - 330 - 25 = 478 ps, pin to the input register or the ``ev_ready`` register to pin
+   * - ``res_ready`` in, ``res_valid``, ``res_data`` out
+     - func
+     - 375 ps
+     - 833 - 375 - 25 = 433 ps, including ``res_ready`` to the output register's hold
+   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - shift
+     - 2.5 ns
+     - 10 - 2.5 - 0.025 = 7.475 ns
+
+In func, ``scan_en`` is held at 0 by case analysis, and the scan ports carry no functional data.
+
+Partition ports. Every partition port is registered inside its partition, so the inside of a port needs only the
+flop's own timing and a short port wire. We give the inside 90 ps at an input (port buffer, wire and setup) and 110 ps
+at an output (clock to output, buffer and wire). The top's hop, one cycle of wire up to about 360 um between two port
+registers, gets the rest: 808 - 90 - 110 = 608 ps, which also covers the skew between the two partitions' port
+registers. The budgets follow from that split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 18 18 16
+
+   * - Ports
+     - Mode
+     - Input delay (min, max)
+     - Output delay (min, max)
+     - Inside
+   * - ``fse_front``: ``in_*``, ``wb_*``, ``rst_n``
+     - func
+     - 0, 718 ps
+     -
+     - 90 ps
+   * - ``fse_front``: ``in_ready``, ``cmd_*``
+     - func
+     -
+     - 0, 698 ps
+     - 110 ps
+   * - ``fse_lane`` (all four placements): ``cmd_*``, ``lane_id``, ``rst_n``
+     - func
+     - 0, 718 ps
+     -
+     - 90 ps
+   * - ``fse_lane`` (all four placements): ``rsp_*``
+     - func
+     -
+     - 0, 698 ps
+     - 110 ps
+   * - Both: ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - shift
+     - 0, 5.0 ns
+     - 0, 5.0 ns
+     - 4.975 ns
+
+The input budget is 110 + 608 = 718 ps and the output budget 608 + 90 = 698 ps. One set serves every lane port in all
+four placements, because the pin assignment and the hop budget are the same for all of them. ``lane_id`` is tied at
+the top but is registered and timed like any input.
+
+Link slack. A receiver that lowers its ready at edge t can still get the beats that land at edges t, t+1 and t+2: the
+ready reaches the sender's register at t+1, and the beats loaded at t and t+1 take one more cycle on the wire. The
+receiver decides from a registered count, which adds one, and one station on each way adds two, so LINK_SLACK is 6.
+
+Reset
+-----
+
+The pin ``rst_n`` goes to an input register and to the ``ev_ready`` register in the west strip, which is reset from
+the pin itself. The input register feeds the west reset register and its stretch counter. The west reset register
+drives one pipeline register toward each partition and the east strip, and each partition and the east strip
+registers it again before use. Every unit is three registers from the west reset register, so they enter and leave
+reset together.
+
+The ``ev_ready`` register is cleared at every edge at which the pin, its input register or the west reset register
+shows reset, so it stays 0 in the edges before the receive logic's own reset arrives, even after a one-cycle pulse.
+Once out of reset it stays 0 until the lanes are ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - 0
+     - ``rst_n`` is first sampled low. ``ev_ready`` is 0 after this edge, and an event taken at it is discarded.
+   * - 1
+     - The west reset register asserts and the stretch counter is loaded with 8.
+   * - 2
+     - The top's reset pipeline registers assert.
+   * - 3
+     - The partitions' own reset registers and the east strip's register assert.
+   * - 4
+     - Every flop with a reset has been reset. Every unit is in reset from here, ``res_valid`` is 0 and every link
+       ready is 0.
+   * - R
+     - ``rst_n`` is first sampled high.
+   * - R+9
+     - The west reset register releases, after 8 edges of stretch.
+   * - R+12
+     - Every unit is out of reset. Each lane starts its bitmap clear.
+   * - R+75
+     - The last bitmap word is cleared (64 cycles).
+   * - R+80
+     - ``ev_ready`` is 1, after the lanes' ``rsp_ready``, the front end's copy of it, ``in_ready``, the top's copy of
+       that and the ``ev_ready`` register.
+
+For a one-cycle pulse R is 1, so every unit is in reset from edge 4 through edge 12 and ``ev_ready`` rises after edge
+81, about 70 cycles after the west reset register releases. These cycle counts are the plan's until the bench measures
+them.
+
+The stretch keeps every unit in reset at once for 9 edges. Without it a pulse of one cycle would reset each unit for
+a single edge, and a unit whose reset arrives one register later than another's could send a response, launched
+before its reset, into an assembly that was already out of reset. The spread of reset arrival is at most 2 edges if a
+station is added on a reset path, and a beat in flight takes one hop, so 8 edges of stretch leave margin over both.
+Every beat in flight when the reset starts lands in a receiver that is still in reset and is dropped.
+
+There is one clock domain, and ``rst_n`` resets the whole tile. The observe table and STATUS are reset with the rest.
+
+Test and scan
+-------------
+
+- Full scan at every level. ASAP7 scan flops have no asynchronous reset, so every flop with a reset uses the
+  synchronous one.
+- Four chains in each lane, four in the front end and four in the top: ``scan_in[23:0]`` and ``scan_out[23:0]`` at
+  the tile's south edge, assigned as in the interface description, section Scan chains. The scan ports stand in the
+  RTL. The chains are stitched in the layout and balanced within each level.
+- Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate.
+- Our own scripts simulate a shift through every chain and run a short four-state simulation in which no control
+  output is unknown after reset.
+
+Power and IR drop
+-----------------
+
+At about 1.4 W/mm2 over 0.700 x 0.345 = 0.2415 mm2 the tile draws about 340 mW. For IR analysis a 256x128 macro counts
+3.0 mW and a 64x64 macro 1.0 mW at full rate, so the macros come to 48 x 3.0 + 16 x 1.0 = 160 mW. Both figures are
+estimates.
+
+The static drop limit is 3% of the supply on each rail. The drops of the levels add along the path from a bump to a
+cell, so we split the limit: 0.5% inside a partition and 2.5% in the top. Bumps stand at most 50 um apart on each
+rail, about 14 x 7 sites a rail over the tile. Each bump is modelled as points on the M9 straps under its pad, as the
+pad feeds them, not as one point. The sign-off IR check runs at each level with these sources.
+
+Threshold voltage
+-----------------
+
+Cells are LVT by default. SLVT is used only where a path needs it, at most 35% of cells at each level and in the
+flat tile.
+
+Verification
+------------
+
+A reference model gives the expected result stream of each case. The top's testbench drives the tile from the model's
+vectors and compares every result word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - What it exercises
+   * - directed
+     - Single gates: three-valued evaluation, sites, site errors and duplicates, unused inputs, invalid fanins
+   * - random
+     - Random netlists over several simulated cycles
+   * - observe_detect
+     - Observe gates, detection words, the bitmap check with two words in one bank, a maximum-detection gate
+   * - backpressure
+     - Random ``res_ready``, every word once and in order
+   * - cycles
+     - Cycle starts with gates in flight, late write-backs, stale fanins read three cycles later
+   * - heap_overflow
+     - Many short lists in one cycle: no overflow up to 1,024 entries and overflow at the next
+   * - reset_traffic
+     - Reset in mid-traffic, one-cycle pulses, ``ev_valid`` held through the reset edge, an event in the first cycle
+       after reset
+   * - campaigns
+     - CLEAR between campaigns with gates in flight
+   * - dependent
+     - A dependent gate 20 cycles after its fanin with no interlock stall
+   * - workload
+     - The sustained workload and its three figures, and the activity for power
