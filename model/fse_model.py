@@ -137,9 +137,8 @@ class LaneHeap:
 
     A list of 1 to MERGE_WIDTH entries goes into the open word when it fits in its free slots, else it starts the next
     word of the half at offset 0. A longer list starts the next word at offset 0 and fills consecutive words. The open
-    word is always the last word written, so the last word of a long list stays open for the short lists after it
-    (we take this as the plain reading of the packing rule, which says nothing to close it). A list that does not fit in
-    the rest of the half is not written and leaves the heap as it was.
+    word is always the last word written, so the last word of a long list stays open for the short lists after it. A
+    list that does not fit in the rest of the half is not written and leaves the heap as it was.
     """
 
     def __init__(self):

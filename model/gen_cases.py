@@ -40,8 +40,11 @@ class Case:
     def gate(self, gate, fanins=(), truth=TT_ZERO, sites=(), used=None, site_count=None, reserved=0):
         if used is None:
             used = (1 << len(fanins)) - 1
+        before = [lane.merged for lane in self.tile.lanes]
         words = self.event(gate_word(gate, fanins, truth, used, sites, site_count, reserved))
-        return decode_result(words[-1])
+        result = decode_result(words[-1])
+        result["merged"] = [lane.merged - count for lane, count in zip(self.tile.lanes, before)]
+        return result
 
     def cycle(self):
         self.event(cycle_word())
@@ -257,7 +260,7 @@ def case_directed():
     case.gate(310, (unknown, zero), TT_OR2, [site(5301, 2, 1), site(5302, 0, 0)])
     case.gate(311, (310, 309), TT_AND2, [site(5303, 0, 1)])
 
-    # sites for one fault on every pin in four separate gates, each reaching one observe gate
+    # one pin a gate, then gates that read them
     for pin in range(5):
         case.gate(320 + pin, (one, zero, one, zero), TT_XOR4, [site(6000 + pin, pin, 1), site(6100 + pin, pin, 0)])
     case.gate(330, (320, 321, 322, 323), TT_OR4)
@@ -415,6 +418,12 @@ def case_observe_detect():
     result = case.gate(202, (1040,), TT_COPY0)
     check(result["lanes"][2]["length"] == 1, "one block checks one word of the bank")
     result = case.gate(203, (202,), TT_COPY0)
+    check(result["lanes"][2]["length"] == 0, "the other one alone")
+
+    # later gates that each hold one of the pair, since a site makes the other converge
+    for number, fault in enumerate(lane_faults(2, [second, first])):
+        result = xor_gate(case, 204 + number, [1040, zero], [site(fault, 2, 1)])
+        check(result["lanes"][2]["length"] == 0, "held alone and dropped")
 
     # a detected fault whose word loses against a later machine of its bank is still dropped
     case.cycle()
@@ -537,6 +546,26 @@ def case_cycles():
     constants()
     case.gate(63, (63,), TT_COPY0)
     case.read(REG_STATUS)
+
+    # long lists issued just before a cycle start are read by the first gates after it
+    leaves = list(range(700, 716))
+    for number, gate in enumerate(leaves):
+        leaf(case, gate, range(0x8000 + 8 * number, 0x8000 + 8 * number + 8))
+    for start in range(0, 16, 4):
+        xor_gate(case, 720 + start // 4, leaves[start:start + 4])
+    xor_gate(case, 730, [720, 721, 722, 723], [site(0x9000 + l, 0, 1) for l in range(4)])
+    xor_gate(case, 731, [720, 721])
+    case.cycle()
+    result = case.gate(732, (730,), TT_COPY0)
+    check(result["lanes"][0]["length"] == 33 and not result["stale"], "late write-back seen")
+    result = xor_gate(case, 733, [731, 730, 720])
+    check(not result["stale"], "previous cycle")
+    case.gate(734, (732, 733), TT_OR2)
+    case.cycle()
+    result = xor_gate(case, 735, [732, 730])
+    check(result["stale"], "two cycles back")
+    case.read(REG_STATUS)
+    case.read(REG_SIM_CYCLE)
     return case
 
 
@@ -654,17 +683,26 @@ def case_reset_traffic():
 def case_campaigns():
     case = Case("campaigns", 88)
     rng = case.random
-    first = Netlist(rng, 250, 16, 24, 400, 0.1, reserved=(5, 1400, 1500))
-    case.set_observe(first.observed + [1500])
+    first = Netlist(rng, 250, 16, 24, 400, 0.1, reserved=[5, 1400, 1500] + list(range(1600, 1640)))
+    case.set_observe(first.observed + [1500, 1601])
     first.simulate(case, 3)
     case.gate(1400, truth=TT_ONE, sites=[site(0x2222, 0, 0)])
     result = case.gate(1500, (1400,), TT_COPY0)
     check(result["lanes"][2]["detected"], "detected in the first campaign")
     case.read(REG_SIM_CYCLE)
     case.read(REG_STATUS)
+    leaves = list(range(1610, 1626))
+    for number, gate in enumerate(leaves):
+        leaf(case, gate, range(0xA000 + 8 * number, 0xA000 + 8 * number + 8))
+    for start in range(0, 16, 4):
+        xor_gate(case, 1630 + start // 4, leaves[start:start + 4])
+    result = xor_gate(case, 1600, [1630, 1631, 1632, 1633])
+    check(result["lanes"][0]["length"] == 32, "long list just before the clear")
 
     # the clear lands while gates are in flight
     case.clear()
+    result = case.gate(1601, (1600, 1630), TT_OR2)
+    check(result["good"] == 2 and sum(lane["length"] for lane in result["lanes"]) == 0, "written back before clear")
     case.read(REG_SIM_CYCLE)
     case.read(REG_STATUS)
     case.read(first.observed[0] >> 6)
@@ -713,7 +751,7 @@ def case_dependent():
         truth = rng.choice([TT_AND4, TT_OR4, 0x7FFF, 0x0001, TT_XOR2, TT_MUX])
         sites = [site(next(fault), rng.randrange(5), rng.getrandbits(1))] if rng.random() < 0.3 else []
         result = case.gate(gate, fanins, truth, sites)
-        check(max(case.lengths(gate)) <= 8, "short lists")
+        check(max(result["merged"]) <= 8, "short lists")
         issued.append(gate)
     last = case.index() - 1
     case.drain()
@@ -760,6 +798,7 @@ def ring_gates(case, rng, sources, targets, observe_every=0, budget=3):
             case.fault = (case.fault + rng.randrange(1, 8)) & 0xFFFF
         truth = rng.choice([TT_AND4, TT_OR4, 0x7FFF, 0x0001, TT_MUX, 0xFF00, 0x8000])
         result = case.gate(gate, fanins, truth, sites)
+        check(max(result["merged"]) <= 8, "at most 8 merged entries a lane")
         check(not any(lane["overflow"] for lane in result["lanes"]), "short-list phase overflow")
 
 
