@@ -280,6 +280,113 @@ def test_gate_result_fields():
     assert word >> 84 == 0
 
 
+# SECOND IMPLEMENTATION
+class Shadow:
+    """Lists kept as dictionaries by full fault number, with the bitmap rule written from the block's point of view."""
+
+    def __init__(self):
+        self.entries = {}
+        self.cycle = 0
+        self.detected = set()
+        self.lfsr = [m.LFSR_SEED] * 4
+
+    def gate(self, number, fanins, truth, used, sites, observe):
+        goods = []
+        lists = []
+        stale = False
+        for k in range(4):
+            entry = self.entries.get(fanins[k]) if (used >> k) & 1 else (m.V0, {}, self.cycle)
+            if entry is None:
+                goods.append(m.VX)
+                lists.append({})
+                continue
+            good, faults, written = entry
+            goods.append(good)
+            if written < self.cycle - 1:
+                stale = True
+                faults = {}
+            lists.append(faults)
+        good = reference_evaluate(truth, goods)
+        forced = {fault: (pin, stuck) for fault, pin, stuck in sites}
+
+        survivors = {}
+        found = set()
+        for lane in range(4):
+            sequence = sorted([f for faults in lists for f in faults if f & 3 == lane] +
+                              [f for f in forced if f & 3 == lane])
+            last = {f: i for i, f in enumerate(sequence)}
+            outputs = {}
+            for fault in last:
+                inputs = [lists[k].get(fault, goods[k]) for k in range(4)]
+                pin, stuck = forced.get(fault, (None, None))
+                if pin:
+                    inputs[pin - 1] = stuck
+                output = reference_evaluate(truth, inputs)
+                if pin == 0:
+                    output = stuck
+                if output != good:
+                    outputs[fault] = output
+            checked = set()
+            for block in range(-(-len(sequence) // 8)):
+                for bank in range(4):
+                    members = [f for f in outputs if last[f] // 8 == block and (f >> 2) & 3 == bank]
+                    if members:
+                        start = (self.lfsr[lane] >> (3 * bank)) & 7
+                        leader = min(members, key=lambda f: (last[f] % 8 - start) % 8)
+                        checked.update(f for f in members if f >> 10 == leader >> 10)
+                self.lfsr[lane] = m.lfsr_step(self.lfsr[lane])
+            for fault, output in outputs.items():
+                if not (fault in checked and fault in self.detected):
+                    survivors[fault] = output
+                    if observe and good != m.VX and output != m.VX:
+                        found.add(fault)
+        self.detected |= found
+        self.entries[number] = (good, survivors, self.cycle)
+        return good, stale, survivors, found
+
+
+def test_model_matches_second_implementation():
+    rng = random.Random(17)
+    tile = m.Tile()
+    shadow = Shadow()
+    numbers = list(range(48))
+    pool = [number << 2 | lane for number in list(range(12)) + list(range(256, 268)) + list(range(8192, 8200))
+            for lane in range(4)]
+    observed = set(rng.sample(numbers, 12))
+    for gate_number in observed:
+        tile.observe[gate_number >> 6] |= 1 << (gate_number & 63)
+    detections = 0
+    for step in range(4000):
+        if rng.random() < 0.01:
+            tile.event(m.cycle_word())
+            shadow.cycle += 1
+            continue
+        if rng.random() < 0.002:
+            tile.event(m.cfg_write_word(m.REG_CONTROL, 1))
+            shadow = Shadow()
+            continue
+        number = rng.choice(numbers)
+        fanins = [rng.choice(numbers) for _ in range(4)]
+        truth = rng.choice([m.TT_XOR4, m.TT_AND4, m.TT_OR4, m.TT_MUX, m.TT_XOR2, rng.getrandbits(16)])
+        used = rng.randrange(16)
+        faults = rng.sample(pool, rng.randrange(9))
+        sites = [(fault, rng.randrange(5), rng.getrandbits(1)) for fault in faults]
+        words = tile.event(m.gate_word(number, fanins, truth, used, [m.site(*s) for s in sites]))
+        result = m.decode_result(words[-1])
+        good, stale, survivors, found = shadow.gate(number, fanins, truth, used, sites, number in observed)
+        assert not any(lane["overflow"] for lane in result["lanes"])
+        assert (result["good"], result["stale"]) == (good, stale)
+        listed = {}
+        for lane in range(4):
+            for entry in tile.lanes[lane].heap.read(tile.locators[number][lane]):
+                listed[entry >> 2 << 2 | lane] = entry & 3
+        assert listed == survivors
+        reported = {fault for word in words[:-1] for fault in m.decode_result(word)["faults"]}
+        assert reported == found
+        detections += len(found)
+    assert detections > 100
+
+
 # GENERATED VECTORS
 def case_names():
     path = os.path.join(CASES, "index.txt")
