@@ -445,6 +445,11 @@ def run(items, tile=None):
     return results
 
 
+def result_lines(items):
+    """The expected .res.hex lines for a list of (control, word) stimulus items."""
+    return [result_line(word) for word in run(items)]
+
+
 def stimulus_line(control, word):
     return f"{control:02x}{word:064x}"
 

@@ -269,6 +269,8 @@ def test_run_marks_reset_and_end():
     results = m.run(items)
     assert results[1] == m.RESET_MARK and results[-1] == m.END_MARK
     assert len(results) == 4
+    lines = m.result_lines(items)
+    assert lines[1] == "f" * 64 and lines[-1] == "e" * 64 and all(len(line) == 64 for line in lines)
 
 
 def test_gate_result_fields():
