@@ -1,0 +1,165 @@
+// Issue stage: directory read passes, bank selection, stall decision and the read-stage register.
+module fse_front_issue
+  import fse_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // head of the event queue
+  input  logic                 head_valid,
+  input  logic [1:0]           head_kind,
+  input  logic [GATE_BITS-1:0] head_gate,
+  input  logic [4*GATE_BITS-1:0] head_fanins,
+  input  logic [3:0]           head_used,
+  input  logic [15:0]          head_truth,
+  input  logic                 head_observe,
+  output logic                 pop,
+
+  // checks
+  input  logic [3:0]           fanin_busy,     // a write of fanin k is outstanding
+  input  logic [3:0]           fanin_way,      // way table entry of fanin k
+  input  logic                 flight_room,
+  input  logic                 flight_idle,
+  input  logic                 output_open,
+
+  // directory reads of this cycle, one per bank
+  output logic [3:0]           read_valid,
+  output logic [35:0]          read_index,     // bank b at [9b +: 9]: {row, pair}
+  output logic [3:0]           read_way,
+
+  // read stage
+  output logic                 s2_valid,
+  output logic [1:0]           s2_kind,
+  output logic                 s2_last,
+  output logic [GATE_BITS-1:0] s2_gate,
+  output logic [3:0]           s2_got,
+  output logic [7:0]           s2_fanin_bank,
+  output logic [3:0]           s2_used,
+  output logic [15:0]          s2_truth,
+  output logic                 s2_observe,
+  output logic [35:0]          s2_read_index,
+  output logic [3:0]           s2_read_way
+);
+
+  logic [GATE_BITS-1:0] fanin [4];
+  logic [1:0]           bank [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_fanin
+    assign fanin[k] = head_fanins[k*GATE_BITS +: GATE_BITS];
+    assign bank[k] = fanin[k][1:0];
+  end
+
+  // READ PASSES
+  // Each pass reads one gate per bank, the lowest pending fanin of the bank. Fanins that name the
+  // same gate are served by that one read.
+  logic [3:0] done;
+  logic [3:0] active;
+  logic [3:0] selected;
+  logic [3:0] got;
+  logic       is_gate;
+  logic       last_pass;
+
+  assign is_gate = (head_kind == CMD_GATE);
+  assign active = head_used & ~done & {4{is_gate}};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      selected[k] = active[k];
+      for (int j = 0; j < k; j++) begin
+        if (active[j] && bank[j] == bank[k]) begin
+          selected[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      got[k] = selected[k];
+      for (int j = 0; j < k; j++) begin
+        if (selected[j] && fanin[j] == fanin[k]) begin
+          got[k] = active[k];
+        end
+      end
+    end
+  end
+
+  assign last_pass = ((active & ~got) == 4'b0);
+
+  // BANK CROSSBAR
+  always_comb begin
+    read_valid = '0;
+    read_index = '0;
+    read_way = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (selected[k] && bank[k] == 2'(b)) begin
+          read_valid[b] = 1'b1;
+          read_index[9*b +: 9] = {fanin[k][10:3], fanin[k][2]};
+          read_way[b] = fanin_way[k];
+        end
+      end
+    end
+  end
+
+  // ISSUE
+  logic issue;
+  logic command;
+
+  always_comb begin
+    issue = 1'b0;
+    if (head_valid && output_open) begin
+      case (head_kind)
+        CMD_GATE:  issue = ((head_used & fanin_busy) == 4'b0) && flight_room;
+        CMD_CLEAR: issue = flight_idle;
+        default:   issue = 1'b1;
+      endcase
+    end
+  end
+
+  assign pop = issue && last_pass;
+  assign command = issue && (head_kind != 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+    end else if (pop) begin
+      done <= '0;
+    end else if (issue) begin
+      done <= done | got;
+    end
+  end
+
+  // READ STAGE REGISTER
+  logic s2_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= command;
+    end
+  end
+
+  fse_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (head_valid),
+    .scan_en (scan_en),
+    .gclk    (s2_gclk)
+  );
+
+  always_ff @(posedge s2_gclk) begin
+    s2_kind <= head_kind;
+    s2_last <= last_pass;
+    s2_gate <= head_gate;
+    s2_got <= got;
+    s2_fanin_bank <= {bank[3], bank[2], bank[1], bank[0]};
+    s2_used <= head_used;
+    s2_truth <= head_truth;
+    s2_observe <= head_observe;
+    s2_read_index <= read_index;
+    s2_read_way <= read_way;
+  end
+
+endmodule
