@@ -1,0 +1,186 @@
+// Event decode, configuration registers, admission and result credits.
+module fse_cfg
+  import fse_pkg::*;
+  import fse_tile_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   head_valid,
+  input  logic [255:0]           head_data,
+  output logic                   head_pop,
+  output logic                   init_done,
+
+  input  logic                   front_ready,
+  input  logic [3:0]             lane_ready,
+
+  output logic                   front_valid,
+  output logic [1:0]             front_kind,
+  output logic [240:0]           front_event,
+  output logic                   front_observe,
+
+  output logic                   token_valid,
+  output logic [TOKEN_BITS-1:0]  token_data,
+
+  input  logic                   credit_valid,
+  input  logic [1:0]             credit_count
+);
+
+  logic                   front_ready_q;
+  logic [3:0]             lane_ready_q;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   admit;
+
+  logic [1:0]             kind;
+  logic [10:0]            gate;
+  logic [7:0]             address;
+  logic [63:0]            write_data;
+  logic                   is_gate;
+  logic                   is_write;
+  logic                   is_read;
+  logic                   is_cycle;
+  logic                   is_observe;
+  logic                   is_clear;
+  logic                   is_status_write;
+  logic                   makes_token;
+
+  logic [63:0]            observe_data;
+  logic [31:0]            sim_cycle;
+  logic [63:0]            read_data;
+  logic                   sim_cycle_clk;
+  logic                   token_clk;
+  logic                   token_valid_next;
+  logic [TOKEN_BITS-1:0]  token_next;
+
+  // LINK READY AND INITIALISATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_ready_q <= 1'b0;
+      lane_ready_q <= '0;
+      init_done <= 1'b0;
+    end else begin
+      front_ready_q <= front_ready;
+      lane_ready_q <= lane_ready;
+      init_done <= init_done | (&lane_ready_q & front_ready_q);
+    end
+  end
+
+  // DECODE
+  assign kind = head_data[1:0];
+  assign gate = head_data[EV_GATE_LSB +: GATE_BITS];
+  assign address = head_data[EV_CFG_ADDR_LSB +: 8];
+  assign write_data = head_data[EV_CFG_DATA_LSB +: 64];
+
+  assign is_gate = kind == EV_GATE;
+  assign is_write = kind == EV_CFG_WRITE;
+  assign is_read = kind == EV_CFG_READ;
+  assign is_cycle = kind == EV_CYCLE;
+  assign is_observe = address[7:5] == 3'd0;
+  assign is_clear = is_write & (address == REG_CONTROL) & write_data[0];
+  assign is_status_write = is_write & (address == REG_STATUS);
+  assign makes_token = is_gate | is_read | is_status_write;
+
+  // ADMISSION
+  // Every kind waits for the front end and a credit, which keeps the stream in order.
+  assign admit = head_valid & init_done & front_ready_q & (credits != '0);
+  assign head_pop = admit;
+
+  // FRONT END BEAT
+  assign front_valid = admit & (is_gate | is_cycle | is_clear);
+  assign front_kind = is_gate ? CMD_GATE : (is_cycle ? CMD_CYCLE : CMD_CLEAR);
+  assign front_event = head_data[240:0];
+
+  // OBSERVE TABLE
+  fse_observe_table u_observe (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write_enable   (admit & is_write & is_observe),
+    .write_address  (address[4:0]),
+    .write_data     (write_data),
+    .read_address   (address[4:0]),
+    .read_data      (observe_data),
+    .lookup_gate    (gate),
+    .lookup_observe (front_observe)
+  );
+
+  // SIM_CYCLE
+  fse_clock_gate u_sim_cycle_gate (
+    .clk     (clk),
+    .en      (!rst_n | (admit & (is_cycle | is_clear))),
+    .scan_en (scan_en),
+    .gclk    (sim_cycle_clk)
+  );
+
+  always_ff @(posedge sim_cycle_clk) begin
+    if (!rst_n || is_clear) begin
+      sim_cycle <= '0;
+    end else begin
+      sim_cycle <= sim_cycle + 32'd1;
+    end
+  end
+
+  // READ DATA
+  always_comb begin
+    if (is_observe) begin
+      read_data = observe_data;
+    end else if (address == REG_SIM_CYCLE) begin
+      read_data = {32'd0, sim_cycle};
+    end else if (address == REG_ID) begin
+      read_data = {16'h4653, 36'd0, 4'(LANES), 8'(MERGE_WIDTH)};
+    end else begin
+      read_data = '0;
+    end
+  end
+
+  // TOKEN
+  always_comb begin
+    token_valid_next = admit & makes_token;
+    if (is_gate) begin
+      token_next = {53'd0, gate, 8'd0, TOKEN_GATE};
+    end else if (is_status_write) begin
+      token_next = {write_data, address, TOKEN_STATUS_CLEAR};
+    end else if (address == REG_STATUS) begin
+      token_next = {64'd0, address, TOKEN_STATUS_READ};
+    end else begin
+      token_next = {read_data, address, TOKEN_READ};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+    end else begin
+      token_valid <= token_valid_next;
+    end
+  end
+
+  fse_clock_gate u_token_gate (
+    .clk     (clk),
+    .en      (token_valid_next),
+    .scan_en (scan_en),
+    .gclk    (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_data <= token_next;
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(CREDITS);
+    end else begin
+      credits <= credits - CREDIT_BITS'(token_valid_next) + (credit_valid ? CREDIT_BITS'(credit_count) : '0);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (credits <= CREDIT_BITS'(CREDITS));
+    end
+  end
+
+endmodule
