@@ -1,0 +1,62 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+
+# CLOCK
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 833 [get_ports clk]
+}
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SCAN ENABLE
+if {$mode eq "shift"} {
+  # Shift mode holds scan_en high, so every flop loads from its scan input.
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The tester holds scan_en low outside shift, so the scan multiplexers and test enables stay off.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports ev_ready]
+set_load 10 [get_ports {res_valid res_data*}]
+set_load 10 [get_ports scan_out*]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# west edge, memory port
+set west_inputs [get_ports {ev_valid ev_data* rst_n}]
+set_input_delay {*}$outside -max 330 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 330 [get_ports ev_ready]
+set_output_delay {*}$outside -min 0 [get_ports ev_ready]
+
+# east edge, writeback router
+set_input_delay {*}$outside -max 375 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_output_delay {*}$outside -max 375 [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
+
+# south edge, scan
+# The scan ports carry nothing in func, where they keep the west edge's budget so that their paths stay timed.
+set scan_budget [expr {$mode eq "shift" ? 2500 : 330}]
+set scan_inputs [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
