@@ -2,7 +2,7 @@ set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 
 # LIBRARIES
-# The standard cells come first because the first library sets the units; LVT leads so that flops and
+# The standard cells come first because the first library sets the units. LVT leads, so flops and
 # clock buffers are LVT, and the macros come last.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
