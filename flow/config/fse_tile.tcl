@@ -1,0 +1,25 @@
+# FLOORPLAN
+set utilization 55                   ;# the top's own cells over its free core, in percent
+set north_lanes {u_lane0 u_lane1}    ;# placed R0, west column first
+set south_lanes {u_lane2 u_lane3}    ;# placed MX, west column first
+set partitions {fse_lane fse_front}
+set spine 50.0                       ;# west-east channel between the north and south lanes
+set channel 12.0                     ;# any other channel between partitions
+set edge_margin 1.5                  ;# north and south of the lane rows
+set min_strip 10.0                   ;# least width of the west and east strips of top logic
+set west_share 0.3                   ;# the receive strip's share; the result queues take the rest
+set macro_halo 1.0
+set pin_layers {M4 M6}
+
+# POWER
+set pdn_script pdn_top.tcl
+set supply_pin_layer M9
+set tap_distance 25
+
+# SCAN
+set scan_chains 4
+
+# PLACEMENT
+set place_density 0.70
+set utilization_limit 70             ;# placed, with taps, scan flops and repair
+set routing_layers M2-M7

@@ -1,0 +1,34 @@
+set input synth.v
+source flow/scripts/open.tcl
+
+# AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {$macro_area + $cell_area * 100.0 / $utilization}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.1f um2 at %d%%" $cell_area $macro_area $core_area $utilization]
+
+# OUTLINE AND MACROS
+# The level's own script sizes the die around its macro rows, then places the macros.
+proc initialize_die {width height} {
+  set width [expr {ceil($width / 0.054) * 0.054}]
+  set height [expr {ceil($height / 0.27) * 0.27}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  puts [format "outline %.3f x %.3f um" $width $height]
+  return [list $width $height]
+}
+source flow/scripts/macros_$level.tcl
+
+# PINS
+source flow/scripts/pins_$level.tcl
+
+write_db $build/1_floorplan.odb
