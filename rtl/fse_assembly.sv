@@ -12,6 +12,9 @@ module fse_assembly
   input  logic [WINDOW*TOKEN_BITS-1:0]    token_window,
   output logic [1:0]                      token_pop,
 
+  input  logic [READ_BITS-1:0]            read_word,
+  output logic                            read_pop,
+
   input  logic [4*QUEUE_COUNT_BITS-1:0]   response_count,
   input  logic [4*WINDOW*LANE_FIELD_BITS-1:0] lane_window,  // lane l, entry k at (WINDOW*l+k)*LANE_FIELD_BITS
   input  logic [WINDOW*COMMON_FIELD_BITS-1:0] common_window,
@@ -28,12 +31,11 @@ module fse_assembly
   output logic [255:0]                    out_data,
 
   output logic                            credit_valid,
-  output logic [1:0]                      credit_count
+  output logic [2:0]                      credit_count  // read word 2, tokens 1:0
 );
 
   logic [1:0]             token_type [WINDOW];
-  logic [7:0]             token_address [WINDOW];
-  logic [63:0]            token_data [WINDOW];
+  logic [10:0]            token_argument [WINDOW];
   logic [WINDOW-1:0]      token_present;
   logic [WINDOW-1:0]      response_present;
   logic [WINDOW-1:0]      quiet;                   // no lane reports detections
@@ -58,8 +60,7 @@ module fse_assembly
     logic [5:0] common;
 
     assign token_type[k] = token_window[k*TOKEN_BITS +: 2];
-    assign token_address[k] = token_window[k*TOKEN_BITS + 2 +: 8];
-    assign token_data[k] = token_window[k*TOKEN_BITS + 10 +: 64];
+    assign token_argument[k] = token_window[k*TOKEN_BITS + 2 +: 11];
     assign token_present[k] = token_count > QUEUE_COUNT_BITS'(k);
     assign common = common_window[k*COMMON_FIELD_BITS +: COMMON_FIELD_BITS];
 
@@ -79,7 +80,7 @@ module fse_assembly
     assign quiet[k] = detections == 4'd0;
     assign result_ready[k] = token_present[k] & (token_type[k] == TOKEN_GATE) & response_present[k];
 
-    assign result[k][10:0] = token_data[k][10:0];
+    assign result[k][10:0] = token_argument[k];
     assign result[k][12:11] = common[1:0];
     assign result[k][13] = common[2];
     assign result[k][14] = common[3];
@@ -142,7 +143,7 @@ module fse_assembly
             out_data[1:0] = RES_DETECT;
             out_data[3:2] = word_lane;
             out_data[7:4] = word_count[4*word_lane +: 4];
-            out_data[RES_DET_GATE_LSB +: GATE_BITS] = token_data[0][10:0];
+            out_data[RES_DET_GATE_LSB +: GATE_BITS] = token_argument[0];
             for (int j = 0; j < DET_PER_WORD; j++) begin
               if (4'(j) < word_count[4*word_lane +: 4]) begin
                 out_data[RES_DET_FAULT_LSB + 16*j +: 16] = {word_fault[WORD_FAULT_BITS*word_lane + 14*j +: 14], word_lane};
@@ -172,14 +173,14 @@ module fse_assembly
           out_valid = out_room;
           token_pop = {1'b0, out_room};
           out_data[1:0] = RES_CFG;
-          out_data[EV_CFG_ADDR_LSB +: 8] = token_address[0];
-          out_data[EV_CFG_DATA_LSB +: 64] = token_data[0];
+          out_data[EV_CFG_ADDR_LSB +: 8] = read_word[7:0];
+          out_data[EV_CFG_DATA_LSB +: 64] = read_word[8 +: 64];
         end
         TOKEN_STATUS_READ: begin
           out_valid = out_room;
           token_pop = {1'b0, out_room};
           out_data[1:0] = RES_CFG;
-          out_data[EV_CFG_ADDR_LSB +: 8] = token_address[0];
+          out_data[EV_CFG_ADDR_LSB +: 8] = REG_STATUS;
           out_data[EV_CFG_DATA_LSB +: 64] = {60'd0, status};
         end
         default: begin
@@ -190,6 +191,7 @@ module fse_assembly
   end
 
   assign response_pop = (token_present[0] && token_type[0] == TOKEN_GATE) ? token_pop : 2'd0;
+  assign read_pop = token_present[0] && token_type[0] == TOKEN_READ && out_room;
 
   // LANE PROGRESS AND STATUS
   always_ff @(posedge clk) begin
@@ -203,7 +205,7 @@ module fse_assembly
         lane_done[word_lane] <= 1'b1;
       end
       if (token_present[0] && token_type[0] == TOKEN_STATUS_CLEAR) begin
-        status <= status & ~token_data[0][3:0];
+        status <= status & ~token_argument[0][3:0];
       end else begin
         status <= status | status_set;
       end
@@ -214,10 +216,10 @@ module fse_assembly
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_valid <= 1'b0;
-      credit_count <= 2'd0;
+      credit_count <= 3'd0;
     end else begin
       credit_valid <= token_pop != 2'd0;
-      credit_count <= token_pop;
+      credit_count <= {read_pop, token_pop};
     end
   end
 

@@ -22,14 +22,18 @@ module fse_cfg
 
   output logic                   token_valid,
   output logic [TOKEN_BITS-1:0]  token_data,
+  output logic                   read_valid,
+  output logic [READ_BITS-1:0]   read_word,
 
   input  logic                   credit_valid,
-  input  logic [1:0]             credit_count
+  input  logic [2:0]             credit_count     // read word returned 2, tokens returned 1:0
 );
 
   logic                   front_ready_q;
   logic [3:0]             lane_ready_q;
   logic [CREDIT_BITS-1:0] credits;
+  logic [READ_CREDIT_BITS-1:0] read_credits;
+  logic                   is_read_word;
   logic                   admit;
 
   logic [1:0]             kind;
@@ -52,6 +56,8 @@ module fse_cfg
   logic                   token_clk;
   logic                   token_valid_next;
   logic [TOKEN_BITS-1:0]  token_next;
+  logic                   read_clk;
+  logic                   read_valid_next;
 
   // LINK READY AND INITIALISATION
   always_ff @(posedge clk) begin
@@ -80,10 +86,11 @@ module fse_cfg
   assign is_clear = is_write & (address == REG_CONTROL) & write_data[0];
   assign is_status_write = is_write & (address == REG_STATUS);
   assign makes_token = is_gate | is_read | is_status_write;
+  assign is_read_word = is_read & (address != REG_STATUS);
 
   // ADMISSION
   // Every kind waits for the front end and a credit, which keeps the stream in order.
-  assign admit = head_valid & init_done & front_ready_q & (credits != '0);
+  assign admit = head_valid & init_done & front_ready_q & (credits != '0) & (!is_read_word | (read_credits != '0));
   assign head_pop = admit;
 
   // FRONT END BEAT
@@ -137,22 +144,25 @@ module fse_cfg
   // TOKEN
   always_comb begin
     token_valid_next = admit & makes_token;
+    read_valid_next = admit & is_read_word;
     if (is_gate) begin
-      token_next = {53'd0, gate, 8'd0, TOKEN_GATE};
+      token_next = {gate, TOKEN_GATE};
     end else if (is_status_write) begin
-      token_next = {write_data, address, TOKEN_STATUS_CLEAR};
+      token_next = {7'd0, write_data[3:0], TOKEN_STATUS_CLEAR};
     end else if (address == REG_STATUS) begin
-      token_next = {64'd0, address, TOKEN_STATUS_READ};
+      token_next = {11'd0, TOKEN_STATUS_READ};
     end else begin
-      token_next = {read_data, address, TOKEN_READ};
+      token_next = {11'd0, TOKEN_READ};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       token_valid <= token_valid_next;
+      read_valid <= read_valid_next;
     end
   end
 
@@ -167,12 +177,32 @@ module fse_cfg
     token_data <= token_next;
   end
 
+  // READ WORD
+  fse_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_valid_next),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= {read_data, address};
+  end
+
   // CREDITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(CREDITS);
     end else begin
-      credits <= credits - CREDIT_BITS'(token_valid_next) + (credit_valid ? CREDIT_BITS'(credit_count) : '0);
+      credits <= credits - CREDIT_BITS'(token_valid_next) + (credit_valid ? CREDIT_BITS'(credit_count[1:0]) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_credits <= READ_CREDIT_BITS'(READ_CREDITS);
+    end else begin
+      read_credits <= read_credits - READ_CREDIT_BITS'(read_valid_next) + READ_CREDIT_BITS'(credit_valid & credit_count[2]);
     end
   end
 
@@ -180,6 +210,7 @@ module fse_cfg
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (credits <= CREDIT_BITS'(CREDITS));
+      assert (read_credits <= READ_CREDIT_BITS'(READ_CREDITS));
     end
   end
 

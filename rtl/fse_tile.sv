@@ -68,8 +68,10 @@ module fse_tile
   logic                  in_observe;
   logic                  west_token_valid;
   logic [TOKEN_BITS-1:0] west_token;
+  logic                  west_read_valid;
+  logic [READ_BITS-1:0]  west_read;
   logic                  west_credit_valid;
-  logic [1:0]            west_credit_count;
+  logic [2:0]            west_credit_count;
 
   fse_cfg u_cfg (
     .clk           (clk),
@@ -87,6 +89,8 @@ module fse_tile
     .front_observe (in_observe),
     .token_valid   (west_token_valid),
     .token_data    (west_token),
+    .read_valid    (west_read_valid),
+    .read_word     (west_read),
     .credit_valid  (west_credit_valid),
     .credit_count  (west_credit_count)
   );
@@ -298,8 +302,10 @@ module fse_tile
   // TOKEN AND CREDIT STATIONS
   logic                  east_token_valid;
   logic [TOKEN_BITS-1:0] east_token;
+  logic                  east_read_valid;
+  logic [READ_BITS-1:0]  east_read;
   logic                  east_credit_valid;
-  logic [1:0]            east_credit_count;
+  logic [2:0]            east_credit_count;
 
   fse_tile_station #(
     .WIDTH (TOKEN_BITS)
@@ -314,7 +320,19 @@ module fse_tile
   );
 
   fse_tile_station #(
-    .WIDTH (2)
+    .WIDTH (READ_BITS)
+  ) u_read_station (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (west_read_valid),
+    .in_data   (west_read),
+    .out_valid (east_read_valid),
+    .out_data  (east_read)
+  );
+
+  fse_tile_station #(
+    .WIDTH (3)
   ) u_credit_station (
     .clk       (clk),
     .rst_n     (west_rst_n),
@@ -343,6 +361,26 @@ module fse_tile
     .pop_count (token_pop),
     .count     (token_count),
     .head_data (token_window)
+  );
+
+  // READ WORD QUEUE
+  // Read words have a queue and credits of their own, so the token queue carries no read data.
+  logic [READ_BITS-1:0] read_word;
+  logic                 read_pop;
+
+  fse_tile_fifo #(
+    .WIDTH (READ_BITS),
+    .DEPTH (READ_CREDITS),
+    .READS (1)
+  ) u_reads (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .push      (east_read_valid),
+    .push_data (east_read),
+    .pop_count ({1'b0, read_pop}),
+    .count     (),
+    .head_data (read_word)
   );
 
   // RESPONSE AND DETECTION QUEUES
@@ -428,6 +466,8 @@ module fse_tile
     .token_count    (token_count),
     .token_window   (token_window),
     .token_pop      (token_pop),
+    .read_word      (read_word),
+    .read_pop       (read_pop),
     .response_count (response_count),
     .lane_window    (lane_window),
     .common_window  (common_window),

@@ -8,11 +8,16 @@ package fse_tile_pkg;
   localparam int WINDOW = 3;                       // gate results a word
 
   // TOKENS
-  localparam int TOKEN_BITS = 74;                  // type 1:0, address 9:2, data 73:10
-  localparam logic [1:0] TOKEN_GATE = 2'd0;        // data 10:0 gate number
-  localparam logic [1:0] TOKEN_READ = 2'd1;        // data is the read word
+  localparam int TOKEN_BITS = 13;                  // type 1:0, argument 12:2
+  localparam logic [1:0] TOKEN_GATE = 2'd0;        // argument is the gate number
+  localparam logic [1:0] TOKEN_READ = 2'd1;        // read word waits in its own queue
   localparam logic [1:0] TOKEN_STATUS_READ = 2'd2;
-  localparam logic [1:0] TOKEN_STATUS_CLEAR = 2'd3; // data 3:0 bits to clear
+  localparam logic [1:0] TOKEN_STATUS_CLEAR = 2'd3; // argument 3:0 holds the bits to clear
+
+  // READ WORDS
+  localparam int READ_CREDITS = 4;                 // read words in flight, west to east
+  localparam int READ_CREDIT_BITS = $clog2(READ_CREDITS + 1);
+  localparam int READ_BITS = 72;                   // address 7:0, data 71:8
 
   // LANE RESPONSES
   localparam int LANE_FIELD_BITS = 13;             // count 10:0, overflow 11, detections 12

@@ -184,6 +184,9 @@ module fse_tile_unit_tb;
     end
   end
 
+  bit read_credits_out = 1'b0;
+  always @(posedge clk) if (rst_n && dut.u_cfg.read_credits == '0) read_credits_out = 1'b1;
+
   // STIMULUS
   task automatic offer(logic [255:0] word);
     @(negedge clk);
@@ -335,6 +338,18 @@ module fse_tile_unit_tb;
     phase_end("gate results queued behind a held output");
     $display("gate words by count: 1:%0d 2:%0d 3:%0d", pack_histogram[1], pack_histogram[2], pack_histogram[3]);
     check(pack_histogram[3] >= 6, "queued gate results share words three at a time");
+
+    // More configuration reads than read credits while the output is held
+    ready_mode = 2;
+    fork
+      for (int i = 0; i < 12; i++) offer(cfg_read(8'(i % 3 == 0 ? 8'h23 : 8'h01)));
+      begin
+        repeat (60) @(posedge clk);
+        ready_mode = 0;
+      end
+    join
+    phase_end("configuration reads beyond the read credits");
+    check(read_credits_out, "read credits ran out and admission waited");
 
     // Random traffic with random res_ready
     offer(cfg_write(8'h00, 64'hffff_0000_ffff_0000));
