@@ -582,10 +582,12 @@ Tile ports. The outside delays are fixed, and the inside gets what is left.
 In func, ``scan_en`` is held at 0 by case analysis, and the scan ports carry no functional data.
 
 Partition ports. Every partition port is registered inside its partition, so the inside of a port needs only the
-flop's own timing and a short port wire. We give the inside 90 ps at an input (port buffer, wire and setup) and 110 ps
-at an output (clock to output, buffer and wire). The top's hop, one cycle of wire up to about 360 um between two port
-registers, gets the rest: 808 - 90 - 110 = 608 ps, which also covers the skew between the two partitions' port
-registers. The budgets follow from that split:
+flop's own timing and a short port wire. We give the inside 130 ps at an input (port buffer, wire and the scan flop's
+setup, about 40 ps at the slow corner) and 150 ps at an output (clock to QN, 55 to 90 ps, the inverter, a buffer and
+wire). The top's hop, one cycle of wire up to about 360 um between two port registers, gets the rest:
+808 - 130 - 150 = 528 ps, which also covers the skew between the two partitions' port registers. A buffered 360 um
+wire takes about 200 ps at the slow corner. The first placement of the front end, at 90 and 110 ps inside, missed its
+port paths by up to 48 ps. The budgets follow from that split:
 
 .. list-table::
    :header-rows: 1
@@ -598,33 +600,40 @@ registers. The budgets follow from that split:
      - Inside
    * - ``fse_front``: ``in_*``, ``wb_*``, ``rst_n``
      - func
-     - 0, 718 ps
+     - 0, 678 ps
      -
-     - 90 ps
+     - 130 ps
    * - ``fse_front``: ``in_ready``, ``cmd_*``
      - func
      -
-     - 0, 698 ps
-     - 110 ps
+     - 0, 658 ps
+     - 150 ps
    * - ``fse_lane`` (all four placements): ``cmd_*``, ``lane_id``, ``rst_n``
      - func
-     - 0, 718 ps
+     - 0, 678 ps
      -
-     - 90 ps
+     - 130 ps
    * - ``fse_lane`` (all four placements): ``rsp_*``
      - func
      -
-     - 0, 698 ps
-     - 110 ps
+     - 0, 658 ps
+     - 150 ps
    * - Both: ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - shift
      - 0, 5.0 ns
      - 0, 5.0 ns
      - 4.975 ns
+   * - Both: ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - func
+     - 0, 400 ps
+     - 0, 400 ps
+     - 408 ps
 
-The input budget is 110 + 608 = 718 ps and the output budget 608 + 90 = 698 ps. One set serves every lane port in all
+The input budget is 150 + 528 = 678 ps and the output budget 528 + 130 = 658 ps. One set serves every lane port in all
 four placements, because the pin assignment and the hop budget are the same for all of them. ``lane_id`` is tied at
-the top but is registered and timed like any input.
+the top but is registered and timed like any input. The scan ports run straight to the tile's south pins, with up to
+400 ps of top wire between. In func, where scan carries no data, the tile's scan ports keep nothing outside, so a
+partition's scan port keeps 400 ps.
 
 Link slack. A receiver that lowers its ready at edge t can still get the beats that land at edges t, t+1 and t+2: the
 ready reaches the sender's register at t+1, and the beats loaded at t and t+1 take one more cycle on the wire. The

@@ -38,9 +38,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered inside, so the inside keeps 90 ps at an input (buffer, wire, setup) and
-# 110 ps at an output (clock to output, buffer, wire). The top's hop between two port registers, up to
-# about 360 um of wire and the skew between them, gets the rest of the 808 ps.
+# Every port is registered inside, so the inside keeps 130 ps at an input (buffer, wire and the scan
+# flop's setup of about 40 ps) and 150 ps at an output (clock to QN, inverter, buffer and wire). The
+# top's hop between two port registers, up to about 360 um of wire and the skew between them, gets
+# the other 528 ps of the 808.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_in* scan_en}]
@@ -49,20 +50,21 @@ set data_inputs [delete_from_list [all_inputs -no_clocks] $scan_inputs]
 set data_outputs [delete_from_list [all_outputs] $scan_outputs]
 
 # data ports
-set_input_delay {*}$outside -max 718 $data_inputs
+set_input_delay {*}$outside -max 678 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 698 $data_outputs
+set_output_delay {*}$outside -max 658 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # scan ports
-# In shift the chains run straight between the tile's south pins and the partitions, with 2.5 ns
-# outside the tile. They carry no data in func, where they keep the data ports' budgets.
+# The chains run straight between the tile's south pins and the partitions, so outside a scan port
+# lie the tile's budget and up to 400 ps of top wire. The tile's scan budget is 2.5 ns in shift and
+# none in func, where scan carries no data.
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 5000 $scan_inputs
   set_output_delay {*}$outside -max 5000 $scan_outputs
 } else {
-  set_input_delay {*}$outside -max 718 $scan_inputs
-  set_output_delay {*}$outside -max 698 $scan_outputs
+  set_input_delay {*}$outside -max 400 $scan_inputs
+  set_output_delay {*}$outside -max 400 $scan_outputs
 }
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -53,8 +53,9 @@ set_output_delay {*}$outside -max 375 [get_ports {res_valid res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
 
 # south edge, scan
-# The scan ports carry nothing in func, where they keep the west edge's budget so that their paths stay timed.
-set scan_budget [expr {$mode eq "shift" ? 2500 : 330}]
+# The scan ports carry no data in func, so they keep nothing outside there, and the chain ends inside
+# get the whole cycle.
+set scan_budget [expr {$mode eq "shift" ? 2500 : 0}]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
