@@ -13,4 +13,5 @@ if {[info exists partitions]} {
 }
 read_def $build/placed.def
 
-save_image -resolution 0.25 $build/placed.png
+# The picture shows the cells and macros without the power grid over them.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/placed.png
