@@ -1,0 +1,79 @@
+include tools/tools.mk
+
+LEVELS := fse_lane fse_front fse_tile
+BUILD ?= build
+RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
+BLACKBOXES_fse_tile := fse_lane fse_front
+MEASURE = /usr/bin/time -f "%e s %M kB" -a -o $(BUILD)/$*/runtime.txt
+
+.PHONY: synth floorplan power scan global stitch place
+.SECONDARY:
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+power: $(addprefix power-,$(LEVELS))
+scan: $(addprefix scan-,$(LEVELS))
+global: $(addprefix global-,$(LEVELS))
+stitch: $(addprefix stitch-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+synth-%: $(BUILD)/%/synth.v ;
+floorplan-%: $(BUILD)/%/1_floorplan.odb ;
+power-%: $(BUILD)/%/2_power.odb ;
+scan-%: $(BUILD)/%/3_scan.odb ;
+global-%: $(BUILD)/%/4_global.odb ;
+stitch-%: $(BUILD)/%/5_stitch.odb ;
+place-%: $(BUILD)/%/placed.odb $(BUILD)/%/placed.png $(BUILD)/%/check.txt ;
+
+# SYNTHESIS
+$(BUILD)/%/synth.v: $(RTL) flow/sdc/%.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@echo "synth $*" >> $(@D)/runtime.txt
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_SDC=flow/sdc/$*.sdc SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	  $(MEASURE) $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+# LAYOUT
+# Each stage reads the database of the stage before and writes its own, so make restarts a level
+# from the first stage whose script, settings or inputs changed.
+STAGE_INPUTS = flow/scripts/open.tcl flow/config/%.tcl flow/sdc/%.sdc tools/tools.mk
+stage = @echo "$(1) $*" >> $(BUILD)/$*/runtime.txt; \
+  LEVEL=$* BUILD_DIR=$(BUILD)/$* $(MEASURE) $(PNR_CMD) flow/scripts/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 \
+  || (tail -30 $(BUILD)/$*/$(1).log; exit 1)
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/scripts/floorplan.tcl flow/scripts/macros_%.tcl flow/scripts/pins_%.tcl $(STAGE_INPUTS)
+	$(call stage,floorplan)
+
+$(BUILD)/%/2_power.odb: $(BUILD)/%/1_floorplan.odb flow/scripts/power.tcl flow/scripts/pdn_block.tcl flow/scripts/pdn_top.tcl $(STAGE_INPUTS)
+	$(call stage,power)
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_power.odb flow/scripts/scan_swap.tcl $(STAGE_INPUTS)
+	$(call stage,scan_swap)
+
+$(BUILD)/%/4_global.odb: $(BUILD)/%/3_scan.odb flow/scripts/global_place.tcl $(STAGE_INPUTS)
+	$(call stage,global_place)
+
+$(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_global.odb flow/scripts/scan_stitch.tcl $(STAGE_INPUTS)
+	$(call stage,scan_stitch)
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/5_stitch.odb flow/scripts/detail_place.tcl $(STAGE_INPUTS)
+	$(call stage,detail_place)
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/scripts/image.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(IMAGE_CMD) flow/scripts/image.tcl > $(BUILD)/$*/image.log 2>&1
+
+$(BUILD)/%/check.txt: $(BUILD)/%/placed.odb flow/scripts/check_floorplan.py
+	python3 flow/scripts/check_floorplan.py $* $(BUILD)/$*/placed.def > $@.tmp && mv $@.tmp $@ || (cat $@.tmp; exit 1)
+
+# PARTITION VIEWS FOR THE TOP
+# The top is floorplanned against each partition's abstract from its power grid, and timed against
+# the partition's model from placement.
+$(BUILD)/views/%.lef: $(BUILD)/%/2_power.odb flow/scripts/abstract.tcl $(STAGE_INPUTS)
+	@mkdir -p $(@D)
+	$(call stage,abstract)
+
+$(BUILD)/views/%.lib: $(BUILD)/%/placed.odb flow/scripts/timing_model.tcl $(STAGE_INPUTS)
+	@mkdir -p $(@D)
+	$(call stage,timing_model)
+
+$(BUILD)/fse_tile/1_floorplan.odb: $(BUILD)/views/fse_lane.lef $(BUILD)/views/fse_front.lef
+$(BUILD)/fse_tile/4_global.odb: $(BUILD)/views/fse_lane.lib $(BUILD)/views/fse_front.lib
