@@ -68,38 +68,46 @@ module fse_merger
   // The window of an input is its next MERGE_WIDTH unsent entries, each at its own position: a sent position of
   // the current block shows the following block's entry, or an empty one after the gate's last block. An input
   // whose last block is all sent shows only empty entries until the gate ends, because the block behind it
-  // belongs to the next gate.
+  // belongs to the next gate. Every window position picks one of the two slots or the port with selects that
+  // come from registers only, so a single and-or level stands ahead of the comparators.
   block_t                 port_block [2];
-  block_t                 current_block [2];
-  block_t                 following_block [2];
   logic [1:0]             current_last;
+  logic [MERGE_WIDTH-1:0] open_mask [2];
+  logic [MERGE_WIDTH-1:0] from_slot [2][2];
+  logic [MERGE_WIDTH-1:0] from_port [2];
   block_t                 window [2];
   logic [MERGE_WIDTH-1:0] window_real [2];
   logic [MERGE_WIDTH-1:0] following_real [2];
   logic [MERGE_WIDTH-1:0] first_open [2];
-  logic [MERGE_WIDTH-1:0] open_mask [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       port_block[s] = in_block[s*BLOCK_BITS +: BLOCK_BITS];
-      current_block[s] = (stored[s] != 2'd0) ? slot_block[s][read_slot[s]] : port_block[s];
-      following_block[s] = (stored[s] == 2'd2) ? slot_block[s][!read_slot[s]] : port_block[s];
       current_last[s] = (stored[s] != 2'd0) ? slot_last[s][read_slot[s]] : in_last[s];
       open_mask[s] = {1'b0, consumed[s]};
 
       for (int j = 0; j < MERGE_WIDTH; j++) begin
-        following_real[s][j] = !following_block[s][j][EMPTY_BIT];
-        first_open[s][j] = !open_mask[s][j] && (j == 0 || open_mask[s][(j+MERGE_WIDTH-1)%MERGE_WIDTH]);
-
-        if (open_mask[s][j]) begin
-          window[s][j] = following_block[s][j];
-          window[s][j][EMPTY_BIT] = following_block[s][j][EMPTY_BIT] || current_last[s] || exhausted[s];
-        end else begin
-          window[s][j] = current_block[s][j];
-          window[s][j][EMPTY_BIT] = current_block[s][j][EMPTY_BIT] || exhausted[s];
+        for (int k = 0; k < 2; k++) begin
+          if (open_mask[s][j]) begin
+            from_slot[s][k][j] = stored[s] == 2'd2 && read_slot[s] != 1'(k);
+          end else begin
+            from_slot[s][k][j] = stored[s] != 2'd0 && read_slot[s] == 1'(k);
+          end
         end
+        from_port[s][j] = open_mask[s][j] ? stored[s] == 2'd1 : stored[s] == 2'd0;
 
+        window[s][j] = ({ENTRY_BITS{from_slot[s][0][j]}} & slot_block[s][0][j])
+                     | ({ENTRY_BITS{from_slot[s][1][j]}} & slot_block[s][1][j])
+                     | ({ENTRY_BITS{from_port[s][j]}} & port_block[s][j]);
+        window[s][j][EMPTY_BIT] = window[s][j][EMPTY_BIT] || exhausted[s] || (open_mask[s][j] && current_last[s]);
         window_real[s][j] = !window[s][j][EMPTY_BIT];
+
+        if (stored[s] == 2'd2) begin
+          following_real[s][j] = !slot_block[s][!read_slot[s]][j][EMPTY_BIT];
+        end else begin
+          following_real[s][j] = !port_block[s][j][EMPTY_BIT];
+        end
+        first_open[s][j] = !open_mask[s][j] && (j == 0 || open_mask[s][(j+MERGE_WIDTH-1)%MERGE_WIDTH]);
       end
     end
   end
@@ -107,21 +115,49 @@ module fse_merger
   // BLOCK SELECT
   // Entry i of the first window meets entry MERGE_WIDTH-1-i of the second. The smaller of each pair is sent, which
   // gives the MERGE_WIDTH smallest unsent entries as a bitonic sequence.
+  localparam int HALF = MERGE_WIDTH / 2;
+
   logic [MERGE_WIDTH-1:0] take_first;
+  logic [MERGE_WIDTH-1:0] first_below_cross;
   logic [MERGE_WIDTH-1:0] taken [2];
   logic [1:0]             advance;
-  block_t                 selected;
 
   always_comb begin
     for (int i = 0; i < MERGE_WIDTH; i++) begin
       take_first[i] = window[0][i][EMPTY_BIT:KEY_LSB] <= window[1][MERGE_WIDTH-1-i][EMPTY_BIT:KEY_LSB];
-      selected[i] = take_first[i] ? window[0][i] : window[1][MERGE_WIDTH-1-i];
+      first_below_cross[i] = window[0][i][EMPTY_BIT:KEY_LSB] <= window[1][(MERGE_WIDTH+HALF-1-i)%MERGE_WIDTH][EMPTY_BIT:KEY_LSB];
       taken[0][i] = take_first[i];
       taken[1][MERGE_WIDTH-1-i] = !take_first[i];
     end
 
     for (int s = 0; s < 2; s++) begin
       advance[s] = taken[s][MERGE_WIDTH-1];
+    end
+  end
+
+  // FIRST SORT LEVEL
+  // The first compare-exchange of the bitonic sort is done here, between sent entries i and i+HALF. Two entries of
+  // one window are ordered by their positions and the sent mask, so only the pairs across the two windows need the
+  // extra comparators above.
+  block_t                 stage1_next;
+  logic [HALF-1:0]        in_order;
+
+  always_comb begin
+    for (int i = 0; i < HALF; i++) begin
+      entry_t low;
+      entry_t high;
+
+      case ({take_first[i], take_first[i+HALF]})
+        2'b11:   in_order[i] = !(open_mask[0][i] && !open_mask[0][i+HALF]);
+        2'b10:   in_order[i] = first_below_cross[i];
+        2'b01:   in_order[i] = !first_below_cross[i+HALF];
+        default: in_order[i] = open_mask[1][HALF-1-i] && !open_mask[1][MERGE_WIDTH-1-i];
+      endcase
+
+      low = take_first[i] ? window[0][i] : window[1][MERGE_WIDTH-1-i];
+      high = take_first[i+HALF] ? window[0][i+HALF] : window[1][HALF-1-i];
+      stage1_next[i] = in_order[i] ? low : high;
+      stage1_next[i+HALF] = in_order[i] ? high : low;
     end
   end
 
@@ -226,7 +262,7 @@ module fse_merger
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_block <= selected;
+    stage1_block <= stage1_next;
     stage1_last <= gate_end;
   end
 
@@ -238,14 +274,14 @@ module fse_merger
     end
   end
 
-  // BITONIC SORT
-  block_t sort_level [MW_BITS+1];
+  // REST OF THE BITONIC SORT
+  block_t sort_level [MW_BITS];
 
   always_comb begin
     sort_level[0] = stage1_block;
-    for (int level = 0; level < MW_BITS; level++) begin
+    for (int level = 0; level < MW_BITS - 1; level++) begin
       int distance;
-      distance = (MERGE_WIDTH / 2) >> level;
+      distance = (HALF / 2) >> level;
       sort_level[level+1] = sort_level[level];
       for (int i = 0; i < MERGE_WIDTH; i++) begin
         if ((i & distance) == 0) begin
@@ -276,7 +312,7 @@ module fse_merger
   );
 
   always_ff @(posedge stage2_clock) begin
-    out_block <= sort_level[MW_BITS];
+    out_block <= sort_level[MW_BITS-1];
     out_last <= stage1_last;
   end
 

@@ -475,10 +475,54 @@ module fse_merge_tree_tb;
     for (int round = 0; round < 8; round++) begin
       gap_percent = (round % 4) * 20;
       ready_percent = 100 - (round / 2) * 20;
-      for (int g = 0; g < 400; g++) begin
+      for (int g = 0; g < 1000; g++) begin
         queue_random_gate(round < 4 ? MAX_LIST : MERGE_WIDTH);
       end
       drain($sformatf("random round %0d", round), 200000);
+    end
+
+    // RESET IN TRAFFIC
+    // Reset lands with gates in every stage. Nothing from before it may come out, and the inputs are offered
+    // again in the first cycle after it.
+    gap_percent = 30;
+    ready_percent = 70;
+    for (int g = 0; g < 300; g++) begin
+      queue_random_gate(MAX_LIST);
+    end
+    repeat (300) @(negedge clk);
+    check(gates_checked < gates_queued, "reset: gates in flight when reset is asserted");
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    for (int i = 0; i < INPUTS; i++) begin
+      ring_head[i] = ring_tail[i];
+    end
+    expected.delete();
+    expected_size.delete();
+    received.delete();
+    received_blocks = 0;
+    block_format_ok = 1'b1;
+    gates_queued = gates_checked;
+    repeat (2) @(posedge clk);
+    for (int g = 0; g < 300; g++) begin
+      queue_random_gate(MAX_LIST);
+    end
+    clear_records();
+    gap_percent = 0;
+    #0.2;
+    rst_n = 1'b1;
+    @(negedge clk);
+    check(!out_valid, "reset: no output in the first cycle after reset");
+    begin
+      int release_cycle;
+      bit first_cycle;
+      release_cycle = cycle;
+      drain("after reset", 100000);
+      first_cycle = 1'b1;
+      for (int i = 0; i < INPUTS; i++) begin
+        first_cycle = first_cycle && first_accept[i] == release_cycle;
+      end
+      check(first_cycle, "reset: every input taken in the first cycle after reset");
     end
 
     $display("%0d passed, %0d failed", passed, failed);
