@@ -1,0 +1,43 @@
+include = "signoff/fse_tile.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/fse_tile/synth.v"
+def = "build/fse_tile/final.def"
+gds = "build/fse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fse_tile.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fse_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fse_front"
+lef = "build/views/fse_front.lef"
+gds = "build/fse_front/final.gds"
+lib = { slow = "build/views/fse_front_slow.lib", typical = "build/views/fse_front_typical.lib", fast = "build/views/fse_front_fast.lib" }
+
+[[macro]]
+name = "fse_lane"
+lef = "build/views/fse_lane.lef"
+gds = "build/fse_lane/final.gds"
+lib = { slow = "build/views/fse_lane_slow.lib", typical = "build/views/fse_lane_typical.lib", fast = "build/views/fse_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in and stitched by location after the floorplan"
