@@ -12,8 +12,7 @@ module fse_dir_flag_table
   // one read a bank, bank b at [9b +: 9] names gate {index, b}
   input  logic [35:0]            read_index,
   output logic [3:0]             read_valid,
-  output logic [3:0]             read_current,
-  output logic [3:0]             read_last,
+  output logic [3:0]             read_fresh,     // current or last flag set
 
   input  logic                   mark_valid,     // a gate issues
   input  logic [GATE_BITS-1:0]   mark_gate,
@@ -26,36 +25,30 @@ module fse_dir_flag_table
   localparam int GROUPS = GATES / GROUP;
   localparam int LOW_BITS = $clog2(GROUP);
 
+  // The age is kept as the current flag and the OR of current and last, so a read needs one
+  // bit. A cycle start moves current into that OR and clears current.
   logic [GATES-1:0] valid;
-  logic [GATES-1:0] current;
-  logic [GATES-1:0] last;
+  logic [GATES-1:0] fresh;
 
-  // VALID BITS AND CURRENT FLAGS
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic valid_gclk;
-    logic current_gclk;
-    logic group_write;
-    logic group_mark;
+    logic             valid_gclk;
+    logic             age_gclk;
+    logic             group_write;
+    logic             group_mark;
+    logic [GROUP-1:0] valid_bits;
+    logic [GROUP-1:0] current_bits;
+    logic [GROUP-1:0] fresh_bits;
 
     assign group_write = write_valid && write_gate[GATE_BITS-1:LOW_BITS] == (GATE_BITS-LOW_BITS)'(g);
     assign group_mark = mark_valid && mark_gate[GATE_BITS-1:LOW_BITS] == (GATE_BITS-LOW_BITS)'(g);
 
+    // VALID BITS
     fse_clock_gate u_valid_gate (
       .clk     (clk),
       .en      (group_write || clear || !rst_n),
       .scan_en (scan_en),
       .gclk    (valid_gclk)
     );
-
-    fse_clock_gate u_current_gate (
-      .clk     (clk),
-      .en      (group_mark || cycle || clear || !rst_n),
-      .scan_en (scan_en),
-      .gclk    (current_gclk)
-    );
-
-    logic [GROUP-1:0] valid_bits;
-    logic [GROUP-1:0] current_bits;
 
     always_ff @(posedge valid_gclk) begin
       for (int i = 0; i < GROUP; i++) begin
@@ -67,36 +60,31 @@ module fse_dir_flag_table
       end
     end
 
-    always_ff @(posedge current_gclk) begin
+    // AGE FLAGS
+    fse_clock_gate u_age_gate (
+      .clk     (clk),
+      .en      (group_mark || cycle || clear || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (age_gclk)
+    );
+
+    always_ff @(posedge age_gclk) begin
       for (int i = 0; i < GROUP; i++) begin
-        if (!rst_n || clear || cycle) begin
+        if (!rst_n || clear) begin
           current_bits[i] <= 1'b0;
+          fresh_bits[i] <= 1'b0;
+        end else if (cycle) begin
+          current_bits[i] <= 1'b0;
+          fresh_bits[i] <= current_bits[i];
         end else if (mark_gate[LOW_BITS-1:0] == LOW_BITS'(i)) begin
           current_bits[i] <= 1'b1;
+          fresh_bits[i] <= 1'b1;
         end
       end
     end
 
     assign valid[g*GROUP +: GROUP] = valid_bits;
-    assign current[g*GROUP +: GROUP] = current_bits;
-  end
-
-  // LAST FLAGS
-  logic last_gclk;
-
-  fse_clock_gate u_last_gate (
-    .clk     (clk),
-    .en      (cycle || clear || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (last_gclk)
-  );
-
-  always_ff @(posedge last_gclk) begin
-    if (!rst_n || clear) begin
-      last <= '0;
-    end else begin
-      last <= current;
-    end
+    assign fresh[g*GROUP +: GROUP] = fresh_bits;
   end
 
   // READ PORTS
@@ -105,8 +93,7 @@ module fse_dir_flag_table
 
     assign gate = {read_index[9*b +: 9], 2'(b)};
     assign read_valid[b] = valid[gate];
-    assign read_current[b] = current[gate];
-    assign read_last[b] = last[gate];
+    assign read_fresh[b] = fresh[gate];
   end
 
 endmodule

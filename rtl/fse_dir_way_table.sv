@@ -9,7 +9,8 @@ module fse_dir_way_table
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  input  logic [4*GATE_BITS-1:0] read_gate,
+  // one read a bank, bank b at [9b +: 9] names gate {index, b}
+  input  logic [35:0]            read_index,
   output logic [3:0]             read_way,
 
   input  logic                   write_valid,
@@ -54,8 +55,13 @@ module fse_dir_way_table
   end
 
   // READ PORTS
-  for (genvar k = 0; k < 4; k++) begin : g_read
-    assign read_way[k] = way[read_gate[k*GATE_BITS +: GATE_BITS]];
+  // A gate written in the previous cycle is read before its way reaches the table, so the
+  // update is forwarded.
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    logic [GATE_BITS-1:0] gate;
+
+    assign gate = {read_index[9*b +: 9], 2'(b)};
+    assign read_way[b] = (write_valid && write_gate == gate) ? write_way : way[gate];
   end
 
 endmodule

@@ -94,7 +94,6 @@ module fse_front
 
   // ISSUE
   logic [3:0]           fanin_busy;
-  logic [3:0]           fanin_way;
   logic                 flight_room;
   logic                 flight_idle;
   logic                 output_open;
@@ -126,7 +125,6 @@ module fse_front
     .head_observe  (head_observe),
     .pop           (pop),
     .fanin_busy    (fanin_busy),
-    .fanin_way     (fanin_way),
     .flight_room   (flight_room),
     .flight_idle   (flight_idle),
     .output_open   (output_open),
@@ -148,6 +146,7 @@ module fse_front
 
   // SCOREBOARD
   logic                 s2_gate_done;
+  logic                 build_busy;
   logic                 build_gate;
   logic [GATE_BITS-1:0] build_gate_number;
   logic [1:0]           build_good;
@@ -167,17 +166,17 @@ module fse_front
 
   fse_scoreboard #(
     .DEPTH  (FLIGHT_DEPTH),
-    .STAGES (4)
+    .STAGES (2)
   ) u_scoreboard (
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
     .fanins      (head_fanins),
     .fanin_busy  (fanin_busy),
-    .stage_valid ({update_valid, write_valid, build_gate, s2_gate_done}),
-    .stage_gate  ({update_gate, write_gate, build_gate_number, s2_gate}),
+    .stage_valid ({build_busy, s2_gate_done}),
+    .stage_gate  ({build_gate_number, s2_gate}),
     .issue_gate  (pop && head_kind == CMD_GATE),
-    .retire      (update_valid),
+    .retire      (flight_pop),
     .flight_room (flight_room),
     .flight_idle (flight_idle),
     .push        (build_gate),
@@ -194,8 +193,8 @@ module fse_front
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .read_gate   (head_fanins),
-    .read_way    (fanin_way),
+    .read_index  (read_index),
+    .read_way    (read_way),
     .write_valid (update_valid),
     .write_gate  (update_gate),
     .write_way   (update_way)
@@ -203,8 +202,7 @@ module fse_front
 
   // VALID BITS AND AGE FLAGS
   logic [3:0] bank_valid;
-  logic [3:0] bank_current;
-  logic [3:0] bank_last;
+  logic [3:0] bank_fresh;
 
   fse_dir_flag_table u_flag_table (
     .clk          (clk),
@@ -212,8 +210,7 @@ module fse_front
     .scan_en      (scan_en),
     .read_index   (s2_read_index),
     .read_valid   (bank_valid),
-    .read_current (bank_current),
-    .read_last    (bank_last),
+    .read_fresh   (bank_fresh),
     .mark_valid   (s2_gate_done),
     .mark_gate    (s2_gate),
     .cycle        (s2_valid && s2_kind == CMD_CYCLE),
@@ -300,11 +297,11 @@ module fse_front
     .s2_observe        (s2_observe),
     .bank_word         (bank_word),
     .bank_valid        (bank_valid),
-    .bank_current      (bank_current),
-    .bank_last         (bank_last),
+    .bank_fresh        (bank_fresh),
     .site_valid        (site_valid),
     .sites             (sites),
     .site_status       (site_status),
+    .build_busy        (build_busy),
     .build_gate        (build_gate),
     .build_gate_number (build_gate_number),
     .build_good        (build_good),

@@ -18,8 +18,7 @@ module fse_front_build
   input  logic                 s2_observe,
   input  logic [359:0]         bank_word,      // bank b at [90b +: 90]
   input  logic [3:0]           bank_valid,
-  input  logic [3:0]           bank_current,
-  input  logic [3:0]           bank_last,
+  input  logic [3:0]           bank_fresh,
 
   // sites of the build stage
   input  logic [SITES-1:0]     site_valid,
@@ -27,7 +26,8 @@ module fse_front_build
   input  logic [1:0]           site_status,
 
   // build stage towards the scoreboard
-  output logic                 build_gate,
+  output logic                 build_busy,     // a gate waits in the build stage
+  output logic                 build_gate,     // a gate leaves the build stage
   output logic [GATE_BITS-1:0] build_gate_number,
   output logic [1:0]           build_good,
   output logic                 output_open,
@@ -60,10 +60,12 @@ module fse_front_build
   logic                 b_observe;
   logic                 fields_gclk;
 
+  logic                 b_stall;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-    end else begin
+    end else if (!b_stall) begin
       b_valid <= s2_valid && s2_last;
     end
   end
@@ -87,8 +89,7 @@ module fse_front_build
   // A fanin register loads in the pass that read its bank and holds through later passes.
   logic [89:0] fanin_word [4];
   logic [3:0]  fanin_valid;
-  logic [3:0]  fanin_current;
-  logic [3:0]  fanin_last;
+  logic [3:0]  fanin_fresh;
 
   for (genvar k = 0; k < 4; k++) begin : g_fanin
     logic [1:0] bank;
@@ -104,17 +105,16 @@ module fse_front_build
     );
 
     logic [89:0] word;
-    logic [2:0]  flags;
+    logic [1:0]  flags;
 
     always_ff @(posedge fanin_gclk) begin
       word <= bank_word[90*bank +: 90];
-      flags <= {bank_last[bank], bank_current[bank], bank_valid[bank]};
+      flags <= {bank_fresh[bank], bank_valid[bank]};
     end
 
     assign fanin_word[k] = word;
     assign fanin_valid[k] = flags[0];
-    assign fanin_current[k] = flags[1];
-    assign fanin_last[k] = flags[2];
+    assign fanin_fresh[k] = flags[1];
   end
 
   // FANIN VALUES AND LOCATORS
@@ -129,7 +129,7 @@ module fse_front_build
       logic fresh;
 
       live = b_used[k] && fanin_valid[k];
-      fresh = fanin_current[k] || fanin_last[k];
+      fresh = fanin_fresh[k];
       if (!b_used[k]) begin
         fanin_good[2*k +: 2] = V0;
       end else if (!fanin_valid[k]) begin
@@ -155,7 +155,8 @@ module fse_front_build
     .value  (good)
   );
 
-  assign build_gate = b_valid && b_kind == CMD_GATE;
+  assign build_busy = b_valid && b_kind == CMD_GATE;
+  assign build_gate = build_busy && !b_stall;
   assign build_gate_number = b_gate;
   assign build_good = good;
 
@@ -183,62 +184,47 @@ module fse_front_build
   assign lanes_ready = (lane_ready == 4'hf);
   assign lanes_up = (ready_seen == 4'hf);
 
-  // HOLDING QUEUE
-  // Commands already past the issue stage when a lane drops ready wait here. Issue stops until
-  // the queue is empty, so two entries cover the read and build stages.
-  logic [CMD_BITS-1:0] hold [2];
-  logic [1:0]          hold_count;
-  logic                hold_write_ptr;
-  logic                hold_read_ptr;
-  logic                hold_push;
-  logic                hold_pop;
+  // HOLD REGISTER
+  // A command that cannot leave because a lane dropped ready waits here, and a second one
+  // waits in the build stage. Issue stops while the hold register is full, so no third one
+  // follows.
+  logic [CMD_BITS-1:0] hold;
+  logic                hold_full;
+  logic                hold_load;
+  logic                hold_gclk;
   logic                send;
 
-  assign send = lanes_ready && (hold_count != '0 || b_valid);
-  assign hold_pop = lanes_ready && hold_count != '0;
-  assign hold_push = b_valid && !(lanes_ready && hold_count == '0);
-  assign output_open = lanes_ready && hold_count == '0;
+  assign send = lanes_ready && (hold_full || b_valid);
+  assign b_stall = b_valid && hold_full && !lanes_ready;
+  assign hold_load = b_valid && (lanes_ready ? hold_full : !hold_full);
+  assign output_open = lanes_ready && !hold_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_count <= '0;
-      hold_write_ptr <= 1'b0;
-      hold_read_ptr <= 1'b0;
+      hold_full <= 1'b0;
+    end else if (lanes_ready) begin
+      hold_full <= hold_full && b_valid;
     end else begin
-      hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop);
-      if (hold_push) begin
-        hold_write_ptr <= !hold_write_ptr;
-      end
-      if (hold_pop) begin
-        hold_read_ptr <= !hold_read_ptr;
-      end
+      hold_full <= hold_full || b_valid;
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_hold
-    logic hold_gclk;
+  fse_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_gclk)
+  );
 
-    fse_clock_gate u_hold_gate (
-      .clk     (clk),
-      .en      (hold_push && hold_write_ptr == 1'(i)),
-      .scan_en (scan_en),
-      .gclk    (hold_gclk)
-    );
-
-    logic [CMD_BITS-1:0] data;
-
-    always_ff @(posedge hold_gclk) begin
-      data <= built;
-    end
-
-    assign hold[i] = data;
+  always_ff @(posedge hold_gclk) begin
+    hold <= built;
   end
 
   // COMMAND OUTPUT REGISTER
   logic                cmd_gclk;
   logic [CMD_BITS-1:0] cmd_next;
 
-  assign cmd_next = (hold_count != '0) ? hold[hold_read_ptr] : built;
+  assign cmd_next = hold_full ? hold : built;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

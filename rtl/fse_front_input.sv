@@ -55,17 +55,45 @@ module fse_front_input
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_next_ptr;
   logic [PTR_BITS:0]   count;
+  logic [PTR_BITS:0]   count_next;
   logic                queued;
   logic                queued_two;
 
-  assign queued = (count != '0);
-  assign queued_two = (count > (PTR_BITS+1)'(1));
+  // The pop decision comes late in the cycle, so it only selects among counts and flags worked
+  // out from the registers. The head select comes straight from a flop for the same reason.
+  logic [PTR_BITS:0] count_up;
+  logic [PTR_BITS:0] count_down;
+  logic              count_one;
+  logic              count_two;
+  logic              queued_pop;
+  logic              queued_two_pop;
+  logic              queued_hold;
+  logic              queued_two_hold;
+
+  assign count_up = count + (PTR_BITS+1)'(1);
+  assign count_down = count - (PTR_BITS+1)'(1);
+  assign count_one = (count == (PTR_BITS+1)'(1));
+  assign count_two = (count == (PTR_BITS+1)'(2));
+  assign queued_pop = queued_two || (count_one && entry_valid);
+  assign queued_two_pop = (queued_two && !count_two) || (count_two && entry_valid);
+  assign queued_hold = queued || entry_valid;
+  assign queued_two_hold = queued_two || (count_one && entry_valid);
+
+  always_comb begin
+    case ({pop, entry_valid})
+      2'b01:   count_next = count_up;
+      2'b10:   count_next = count_down;
+      default: count_next = count;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_next_ptr <= PTR_BITS'(1);
       count <= '0;
+      queued <= 1'b0;
+      queued_two <= 1'b0;
     end else begin
       if (entry_valid) begin
         write_ptr <= write_ptr + PTR_BITS'(1);
@@ -73,7 +101,9 @@ module fse_front_input
       if (pop) begin
         read_next_ptr <= read_next_ptr + PTR_BITS'(1);
       end
-      count <= count + (PTR_BITS+1)'(entry_valid) - (PTR_BITS+1)'(pop);
+      count <= count_next;
+      queued <= pop ? queued_pop : queued_hold;
+      queued_two <= pop ? queued_two_pop : queued_two_hold;
     end
   end
 

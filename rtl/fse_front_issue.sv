@@ -18,7 +18,6 @@ module fse_front_issue
 
   // checks
   input  logic [3:0]           fanin_busy,     // a write of fanin k is outstanding
-  input  logic [3:0]           fanin_way,      // way table entry of fanin k
   input  logic                 flight_room,
   input  logic                 flight_idle,
   input  logic                 output_open,
@@ -26,7 +25,7 @@ module fse_front_issue
   // directory reads of this cycle, one per bank
   output logic [3:0]           read_valid,
   output logic [35:0]          read_index,     // bank b at [9b +: 9]: {row, pair}
-  output logic [3:0]           read_way,
+  input  logic [3:0]           read_way,       // way table entry of each bank's read
 
   // read stage
   output logic                 s2_valid,
@@ -88,17 +87,22 @@ module fse_front_issue
   assign last_pass = ((active & ~got) == 4'b0);
 
   // BANK CROSSBAR
+  logic [3:0] to_bank [4];
+
   always_comb begin
-    read_valid = '0;
-    read_index = '0;
-    read_way = '0;
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 4; k++) begin
-        if (selected[k] && bank[k] == 2'(b)) begin
-          read_valid[b] = 1'b1;
-          read_index[9*b +: 9] = {fanin[k][10:3], fanin[k][2]};
-          read_way[b] = fanin_way[k];
-        end
+        to_bank[b][k] = selected[k] && bank[k] == 2'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    read_index = '0;
+    for (int b = 0; b < 4; b++) begin
+      read_valid[b] = (to_bank[b] != 4'b0);
+      for (int k = 0; k < 4; k++) begin
+        read_index[9*b +: 9] = read_index[9*b +: 9] | ({9{to_bank[b][k]}} & {fanin[k][10:3], fanin[k][2]});
       end
     end
   end

@@ -77,51 +77,35 @@ module fse_front_writeback
   assign fire = (lane_has == 4'hf) && flight_valid;
   assign flight_pop = fire;
 
-  // WRITE REGISTER
-  logic write_gclk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= fire;
-    end
-  end
-
-  fse_clock_gate u_write_gate (
-    .clk     (clk),
-    .en      (fire),
-    .scan_en (scan_en),
-    .gclk    (write_gclk)
-  );
-
-  always_ff @(posedge write_gclk) begin
-    write_gate <= flight_gate;
-    write_word <= {flight_good, lane_loc[3], lane_loc[2], lane_loc[1], lane_loc[0]};
-  end
+  // DIRECTORY WRITE
+  // The write leaves straight from the queue heads, so it lands one edge after the last answer
+  // is registered and the scoreboard lets readers go at that edge.
+  assign write_valid = fire;
+  assign write_gate = flight_gate;
+  assign write_word = {flight_good, lane_loc[3], lane_loc[2], lane_loc[1], lane_loc[0]};
 
   // UPDATE REGISTER
   // The way chosen for the write follows the read of the same cycle, so the way table and the
-  // valid bit take it one cycle later, and the gate stays busy in the scoreboard until then.
+  // valid bit take it one edge later. The way table forwards it to a reader in between.
   logic update_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= write_valid;
+      update_valid <= fire;
     end
   end
 
   fse_clock_gate u_update_gate (
     .clk     (clk),
-    .en      (write_valid),
+    .en      (fire),
     .scan_en (scan_en),
     .gclk    (update_gclk)
   );
 
   always_ff @(posedge update_gclk) begin
-    update_gate <= write_gate;
+    update_gate <= flight_gate;
     update_way <= write_way;
   end
 

@@ -36,14 +36,22 @@ module fse_scoreboard
   localparam int PTR_BITS = $clog2(DEPTH);
 
   // FLIGHT COUNT
-  // Counts gates from issue to the way table update after their directory write.
+  // Counts gates from issue to their directory write. The issue decision arrives late, so it
+  // selects between counts worked out ahead.
   logic [PTR_BITS:0] flight;
+  logic [PTR_BITS:0] flight_up;
+  logic [PTR_BITS:0] flight_down;
+
+  assign flight_up = flight + (PTR_BITS+1)'(1);
+  assign flight_down = flight - (PTR_BITS+1)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight <= '0;
-    end else begin
-      flight <= flight + (PTR_BITS+1)'(issue_gate) - (PTR_BITS+1)'(retire);
+    end else if (issue_gate && !retire) begin
+      flight <= flight_up;
+    end else if (retire && !issue_gate) begin
+      flight <= flight_down;
     end
   end
 

@@ -77,7 +77,7 @@ module fse_front_tb;
 
   function automatic void mismatch(input string text);
     errors++;
-    if (error_prints < 40) begin
+    if (error_prints < 8) begin
       error_prints++;
       $display("  mismatch at %0t: %s", $time, text);
     end
@@ -323,6 +323,15 @@ module fse_front_tb;
   longint  first_command = -1;
   longint  last_command = -1;
   int      clear_early = 0;
+  int      cover_stall = 0;
+  int      cover_hold = 0;
+  int      cover_second_read = 0;
+  int      cover_busy = 0;
+  int      cover_write = 0;
+  int      cover_ready_low = 0;
+  int      cover_flight_full = 0;
+  int      cover_stale = 0;
+  int      cover_site_status = 0;
 
   // Drive at the falling edge, so the partition samples steady inputs.
   always @(negedge clk) begin
@@ -432,6 +441,18 @@ module fse_front_tb;
       end
     end
     if (int'(dut.u_input.count) > queue_peak) queue_peak = int'(dut.u_input.count);
+    if (dut.u_build.b_stall && dut.s2_valid) mismatch("read stage arrives at a stalled build stage");
+    if (!in_reset) begin
+      if (dut.u_build.b_stall) cover_stall++;
+      if (dut.u_build.hold_full) cover_hold++;
+      if (dut.s2_valid && !dut.s2_last) cover_second_read++;
+      if (dut.u_issue.head_valid && (dut.u_issue.head_used & dut.fanin_busy) != 0) cover_busy++;
+      if (dut.u_writeback.update_valid) cover_write++;
+      if (!in_ready && dut.u_input.count != 0) cover_ready_low++;
+      if (!dut.flight_room) cover_flight_full++;
+      if (cmd_valid && cmd_kind == CMD_GATE && cmd_fanin_stale != 0) cover_stale++;
+      if (cmd_valid && cmd_kind == CMD_GATE && cmd_status != 0) cover_site_status++;
+    end
   end
 
   // PHASE HELPERS
@@ -469,6 +490,7 @@ module fse_front_tb;
 
   function automatic void start_measure();
     errors = 0;
+    error_prints = 0;
     latency_max = 0;
     latency_min = 1000;
     first_command = -1;
@@ -482,6 +504,8 @@ module fse_front_tb;
   endfunction
 
   // TESTS
+  int distance_cases [3] = '{20, 17, 16};
+
   initial begin
     rst_n = 1'b0;
     in_valid = 1'b0;
@@ -497,8 +521,8 @@ module fse_front_tb;
     // reset and the ready gate
     begin
       bit early;
-      apply_reset(10, 0);
       for (int l = 0; l < 4; l++) ready_hold[l] = 1;
+      apply_reset(10, 0);
       early = 0;
       repeat (30) begin
         @(negedge clk);
@@ -512,7 +536,7 @@ module fse_front_tb;
         if (in_ready) early = 1;
       end
       ready_hold[3] = 0;
-      repeat (4) @(negedge clk);
+      repeat (10) @(negedge clk);
       check("ready_after_lanes", !early && in_ready, "in_ready waits for every lane");
     end
 
@@ -612,34 +636,27 @@ module fse_front_tb;
     drain();
     check("scoreboard_repeats", errors == 0, $sformatf("%0d commands", commands_seen));
 
-    // no stall at a distance of twenty cycles
-    start_measure();
-    begin
+    // a reader twenty or seventeen cycles behind its fanin does not stall, sixteen does
+    foreach (distance_cases[c]) begin
       int n;
+      int d;
+      d = distance_cases[c];
       n = 60;
+      start_measure();
       for (int i = 0; i < n; i++) begin
         bit [10:0] f [4];
         for (int k = 0; k < 4; k++) f[k] = 11'({9'(320 + i), 2'(k)});
-        if (i >= 20) f[1] = 11'(4 * (i - 20) + 1);
+        if (i >= d) f[1] = 11'(4 * (i - d) + 1);
         add_gate(11'(4 * i + 1), f[0], f[1], f[2], f[3], 4'hf);
       end
       drain();
-      check("distance_twenty", errors == 0 && latency_max == 4,
-            $sformatf("latency %0d to %0d", latency_min, latency_max));
-    end
-    start_measure();
-    begin
-      int n;
-      n = 60;
-      for (int i = 0; i < n; i++) begin
-        bit [10:0] f [4];
-        for (int k = 0; k < 4; k++) f[k] = 11'({9'(320 + i), 2'(k)});
-        if (i >= 16) f[1] = 11'(4 * (i - 16) + 1);
-        add_gate(11'(4 * i + 1), f[0], f[1], f[2], f[3], 4'hf);
+      if (d >= 17) begin
+        check($sformatf("distance_%0d_no_stall", d), errors == 0 && latency_max == 4,
+              $sformatf("latency %0d to %0d", latency_min, latency_max));
+      end else begin
+        check($sformatf("distance_%0d_stalls", d), errors == 0 && latency_max > 4,
+              $sformatf("latency %0d to %0d", latency_min, latency_max));
       end
-      drain();
-      check("distance_sixteen_stalls", errors == 0 && latency_max > 4,
-            $sformatf("latency %0d to %0d", latency_min, latency_max));
     end
 
     // stale and invalid fanins across cycle starts
@@ -745,6 +762,13 @@ module fse_front_tb;
     end
     ready_drop = 0;
     check("reset_mid_traffic", errors == 0, $sformatf("%0d commands after resets", commands_seen));
+
+    check("coverage", cover_stall > 0 && cover_hold > 0 && cover_second_read > 0 && cover_busy > 0 &&
+          cover_write > 0 && cover_ready_low > 0 && cover_flight_full > 0 && cover_stale > 0 &&
+          cover_site_status > 0,
+          $sformatf("build stalls %0d, hold %0d, second reads %0d, busy %0d, writes %0d, ready low %0d, flight full %0d, stale %0d, site status %0d",
+                    cover_stall, cover_hold, cover_second_read, cover_busy, cover_write, cover_ready_low,
+                    cover_flight_full, cover_stale, cover_site_status));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
