@@ -94,6 +94,7 @@ module fse_front
 
   // ISSUE
   logic [3:0]           fanin_busy;
+  logic                 flight_pop;
   logic                 flight_room;
   logic                 flight_idle;
   logic                 output_open;
@@ -125,6 +126,7 @@ module fse_front
     .head_observe  (head_observe),
     .pop           (pop),
     .fanin_busy    (fanin_busy),
+    .retire        (flight_pop),
     .flight_room   (flight_room),
     .flight_idle   (flight_idle),
     .output_open   (output_open),
@@ -160,7 +162,6 @@ module fse_front
   logic                 flight_valid;
   logic [GATE_BITS-1:0] flight_gate;
   logic [1:0]           flight_good;
-  logic                 flight_pop;
 
   assign s2_gate_done = s2_valid && s2_kind == CMD_GATE && s2_last;
 

@@ -18,6 +18,7 @@ module fse_front_issue
 
   // checks
   input  logic [3:0]           fanin_busy,     // a write of fanin k is outstanding
+  input  logic                 retire,         // a directory write lands at the next edge
   input  logic                 flight_room,
   input  logic                 flight_idle,
   input  logic                 output_open,
@@ -97,10 +98,25 @@ module fse_front_issue
     end
   end
 
+  // A head that waited on the scoreboard waits again unless a write landed, so it skips the
+  // reads to save their power.
+  logic busy_wait;
+  logic quiet;
+
+  assign busy_wait = head_valid && is_gate && ((head_used & fanin_busy) != 4'b0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= 1'b0;
+    end else begin
+      quiet <= busy_wait && !retire;
+    end
+  end
+
   always_comb begin
     read_index = '0;
     for (int b = 0; b < 4; b++) begin
-      read_valid[b] = (to_bank[b] != 4'b0);
+      read_valid[b] = (to_bank[b] != 4'b0) && !quiet;
       for (int k = 0; k < 4; k++) begin
         read_index[9*b +: 9] = read_index[9*b +: 9] | ({9{to_bank[b][k]}} & {fanin[k][10:3], fanin[k][2]});
       end
