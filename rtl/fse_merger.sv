@@ -27,8 +27,8 @@ module fse_merger
   typedef logic [MERGE_WIDTH-1:0][ENTRY_BITS-1:0] block_t;
 
   // INPUT BUFFERS
-  // Each input keeps up to two blocks in a pair of slots. The current block is the oldest one held, or the port
-  // block itself when nothing is held, so a gate's first blocks are merged in the cycle they arrive.
+  // With no block held, the port block itself is the current block, so a gate's first blocks merge in the cycle
+  // they arrive.
   logic [1:0]             accept;
   block_t                 slot_block [2][2];
   logic                   slot_last [2][2];
@@ -65,11 +65,11 @@ module fse_merger
   end
 
   // WINDOWS
-  // The window of an input is its next MERGE_WIDTH unsent entries, each at its own position: a sent position of
-  // the current block shows the following block's entry, or an empty one after the gate's last block. An input
-  // whose last block is all sent shows only empty entries until the gate ends, because the block behind it
-  // belongs to the next gate. Every window position picks one of the two slots or the port with selects that
-  // come from registers only, so a single and-or level stands ahead of the comparators.
+  // A window holds the next MERGE_WIDTH unsent entries of an input, each at its own position. A sent position of
+  // the current block shows the entry of the following block, or an empty one when the current block is the
+  // gate's last. Once its last block is all sent, an input shows only empties until the gate ends, because the
+  // block behind it belongs to the next gate. The position selects come from registers only, to keep a single
+  // and-or level ahead of the comparators.
   block_t                 port_block [2];
   logic [1:0]             current_last;
   logic [MERGE_WIDTH-1:0] open_mask [2];
@@ -113,8 +113,8 @@ module fse_merger
   end
 
   // BLOCK SELECT
-  // Entry i of the first window meets entry MERGE_WIDTH-1-i of the second. The smaller of each pair is sent, which
-  // gives the MERGE_WIDTH smallest unsent entries as a bitonic sequence.
+  // Entry i of the first window meets entry MERGE_WIDTH-1-i of the second. The smaller of each pair is sent, so
+  // the MERGE_WIDTH smallest unsent entries leave as a bitonic sequence.
   localparam int HALF = MERGE_WIDTH / 2;
 
   logic [MERGE_WIDTH-1:0] take_first;
@@ -124,8 +124,10 @@ module fse_merger
 
   always_comb begin
     for (int i = 0; i < MERGE_WIDTH; i++) begin
+      int partner;
+      partner = (MERGE_WIDTH + HALF - 1 - i) % MERGE_WIDTH;
       take_first[i] = window[0][i][EMPTY_BIT:KEY_LSB] <= window[1][MERGE_WIDTH-1-i][EMPTY_BIT:KEY_LSB];
-      first_below_cross[i] = window[0][i][EMPTY_BIT:KEY_LSB] <= window[1][(MERGE_WIDTH+HALF-1-i)%MERGE_WIDTH][EMPTY_BIT:KEY_LSB];
+      first_below_cross[i] = window[0][i][EMPTY_BIT:KEY_LSB] <= window[1][partner][EMPTY_BIT:KEY_LSB];
       taken[0][i] = take_first[i];
       taken[1][MERGE_WIDTH-1-i] = !take_first[i];
     end
@@ -136,9 +138,8 @@ module fse_merger
   end
 
   // FIRST SORT LEVEL
-  // The first compare-exchange of the bitonic sort is done here, between sent entries i and i+HALF. Two entries of
-  // one window are ordered by their positions and the sent mask, so only the pairs across the two windows need the
-  // extra comparators above.
+  // The first compare-exchange of the sort (entries i and i+HALF) stands ahead of the stage register. Two entries
+  // of one window are ordered by position and sent mask, so only pairs across the windows need comparators.
   block_t                 stage1_next;
   logic [HALF-1:0]        in_order;
 
@@ -162,9 +163,9 @@ module fse_merger
   end
 
   // GATE END
-  // Real entries remain after this block when more than MERGE_WIDTH are in the two windows, or when a window is all
-  // real and its list goes on past it. Non-last blocks are full, so a list goes on past a window that starts a
-  // block exactly when that block is not its last. None of this waits for the comparators.
+  // Real entries remain after this block when the two windows hold more than MERGE_WIDTH of them, or when a window
+  // is all real and its list goes on past it. Non-last blocks are full, so a list goes on past a window that
+  // starts a block exactly when that block is not its last. The comparators are not on this path.
   logic       pair_real;
   logic [1:0] beyond;
   logic       more;
@@ -209,9 +210,8 @@ module fse_merger
   assign fire = stage1_free && available[0] && available[1];
 
   // BUFFER STATE
-  // A block leaves its input when its last position is sent, except a gate's last block, which stays until the
-  // gate ends. At a gate's end the current block goes, and so does the following one when the window reached
-  // into it.
+  // A block leaves when its last position is sent, but a gate's last block stays until the gate ends. The gate's
+  // end also drops the following block when the window reached into it.
   logic [1:0] pop_one;
   logic [1:0] pop_two;
 

@@ -75,8 +75,8 @@ module fse_merge_tree_tb;
   endfunction
 
   // STIMULUS
-  // Blocks wait in one ring a input. The simulator loses pushes made inside a function to a queue picked from an
-  // array of queues, so fixed rings are used.
+  // Blocks wait in one ring per input. The simulator loses pushes made inside a function to a queue picked from
+  // an array of queues, so fixed rings are used.
   localparam int RING_SIZE = 1 << 16;
 
   beat_t  ring [INPUTS][RING_SIZE];
@@ -344,6 +344,39 @@ module fse_merge_tree_tb;
     end
   end
 
+  // COVERAGE
+  // Counts the merger cases that the gates must reach, summed over the four mergers.
+  localparam int COVER_POINTS = 5;
+
+  int    cover_count [COVER_POINTS];
+  string cover_name [COVER_POINTS] = '{"two blocks dropped at a gate end", "input exhausted before the gate end",
+                                       "window across two blocks", "following block missing", "input full"};
+
+  task automatic cover_merger(input logic fire, input logic gate_end, input logic [1:0] pop_two,
+                              input logic [1:0] advance, input logic [1:0] current_last, input logic [1:0] wide,
+                              input logic [1:0] available, input logic [1:0] one_held, input logic [1:0] in_ready);
+    for (int s = 0; s < 2; s++) begin
+      cover_count[0] += int'(pop_two[s]);
+      cover_count[1] += int'(fire && !gate_end && advance[s] && current_last[s]);
+      cover_count[2] += int'(fire && wide[s]);
+      cover_count[3] += int'(one_held[s] && !available[s]);
+      cover_count[4] += int'(!in_ready[s]);
+    end
+  endtask
+
+`define COVER_MERGER(m) \
+  cover_merger(m.fire, m.gate_end, m.pop_two, m.advance, m.current_last, m.needs_following, m.available, \
+               {m.stored[1] == 2'd1, m.stored[0] == 2'd1}, m.in_ready)
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      `COVER_MERGER(u_tree.g_level1[0].u_merger);
+      `COVER_MERGER(u_tree.g_level1[1].u_merger);
+      `COVER_MERGER(u_tree.u_level2);
+      `COVER_MERGER(u_tree.u_site);
+    end
+  end
+
   // PHASES
   task automatic drain(input string phase, input int limit);
     int start;
@@ -410,6 +443,10 @@ module fse_merge_tree_tb;
     queue_gate(sizes, 500, 32);
     sizes = '{7, 9, 0, 0, 0};
     queue_gate(sizes, 0, 16);
+    sizes = '{8, 40, 0, 0, 8};
+    queue_gate(sizes, 0, 1 << LANE_FAULT_BITS);
+    sizes = '{0, 0, 24, 24, 8};
+    queue_gate(sizes, 1000, 64);
     drain("directed", 2000);
 
     // LATENCY
@@ -468,7 +505,8 @@ module fse_merge_tree_tb;
       int span;
       span = last_output - first_output + 1;
       $display("FIGURE tree_entries_per_kcycle %0d", output_entries * 1000 / span);
-      check(output_entries == span * MERGE_WIDTH, $sformatf("long lists: %0d entries in %0d cycles", output_entries, span));
+      check(output_entries == span * MERGE_WIDTH,
+            $sformatf("long lists: %0d entries in %0d cycles", output_entries, span));
     end
 
     // RANDOM GATES
@@ -523,6 +561,11 @@ module fse_merge_tree_tb;
         first_cycle = first_cycle && first_accept[i] == release_cycle;
       end
       check(first_cycle, "reset: every input taken in the first cycle after reset");
+    end
+
+    for (int n = 0; n < COVER_POINTS; n++) begin
+      $display("COVER %s %0d", cover_name[n], cover_count[n]);
+      check(cover_count[n] > 0, $sformatf("coverage: %s never reached", cover_name[n]));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
