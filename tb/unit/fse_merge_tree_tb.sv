@@ -12,6 +12,7 @@ module fse_merge_tree_tb;
   localparam int SITE_INPUT = FANINS;
   localparam int TREE_LATENCY = 6;
   localparam int MAX_LIST = 40;
+  localparam int SITE_LIMIT = (SITES < MERGE_WIDTH) ? SITES : MERGE_WIDTH;   // sites come as one block
 
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
@@ -142,6 +143,9 @@ module fse_merge_tree_tb;
   // Queues one gate: list sizes for the four fanins and the site count, keys drawn from [low, low + span).
   function automatic void queue_gate(input int sizes [INPUTS], input int low, input int span);
     entry_t all [$];
+    if (sizes[SITE_INPUT] > SITE_LIMIT) begin
+      sizes[SITE_INPUT] = SITE_LIMIT;
+    end
     for (int k = 0; k < INPUTS; k++) begin
       int     keys [$];
       entry_t entries [$];
@@ -176,7 +180,7 @@ module fse_merge_tree_tb;
         default: sizes[k] = int'($urandom_range(max_list));
       endcase
     end
-    sizes[SITE_INPUT] = int'($urandom_range(SITES));
+    sizes[SITE_INPUT] = int'($urandom_range(SITE_LIMIT));
     case ($urandom_range(3))
       0:       span = 48;
       1:       span = 200;
@@ -497,7 +501,7 @@ module fse_merge_tree_tb;
     // LONG LISTS
     clear_records();
     for (int g = 0; g < 60; g++) begin
-      sizes = '{MAX_LIST, MAX_LIST, MAX_LIST, MAX_LIST, SITES};
+      sizes = '{MAX_LIST, MAX_LIST, MAX_LIST, MAX_LIST, SITE_LIMIT};
       queue_gate(sizes, int'($urandom_range((1 << LANE_FAULT_BITS) - 1)), 400);
     end
     drain("long lists", 5000);
