@@ -10,6 +10,8 @@ module fse_cfg
   input  logic                   head_valid,
   input  logic [255:0]           head_data,
   output logic                   head_pop,
+  input  logic                   next_load,
+  input  logic [255:0]           next_data,
   output logic                   init_done,
 
   input  logic                   front_ready,
@@ -33,21 +35,24 @@ module fse_cfg
   logic [3:0]             lane_ready_q;
   logic [CREDIT_BITS-1:0] credits;
   logic [READ_CREDIT_BITS-1:0] read_credits;
-  logic                   is_read_word;
-  logic                   admit;
 
-  logic [1:0]             kind;
+  logic [1:0]             next_kind;
+  logic [7:0]             next_address;
+  logic                   entry_clk;
+  logic                   is_gate;                 // flags of the head entry, decoded as it loads
+  logic                   is_cycle;
+  logic                   is_observe_write;
+  logic                   is_clear;
+  logic                   is_status_write;
+  logic                   is_status_read;
+  logic                   is_read_word;
+  logic                   makes_token;
+  logic [10:0]            lookup_gate;             // copy of the head entry's gate number for the table
+
   logic [10:0]            gate;
   logic [7:0]             address;
   logic [63:0]            write_data;
-  logic                   is_gate;
-  logic                   is_write;
-  logic                   is_read;
-  logic                   is_cycle;
-  logic                   is_observe;
-  logic                   is_clear;
-  logic                   is_status_write;
-  logic                   makes_token;
+  logic                   admit;
 
   logic [63:0]            observe_data;
   logic [31:0]            sim_cycle;
@@ -72,21 +77,53 @@ module fse_cfg
     end
   end
 
-  // DECODE
-  assign kind = head_data[1:0];
+  // ENTRY DECODE
+  // The kind and register flags are decoded as an entry loads into the head and are reset, so admission and
+  // the clock gate enables never see the head's data before the first event.
+  assign next_kind = next_data[EV_KIND_LSB +: 2];
+  assign next_address = next_data[EV_CFG_ADDR_LSB +: 8];
+
+  fse_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (!rst_n | next_load),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      is_gate <= 1'b0;
+      is_cycle <= 1'b0;
+      is_observe_write <= 1'b0;
+      is_clear <= 1'b0;
+      is_status_write <= 1'b0;
+      is_status_read <= 1'b0;
+      is_read_word <= 1'b0;
+      makes_token <= 1'b0;
+    end else begin
+      is_gate <= next_kind == EV_GATE;
+      is_cycle <= next_kind == EV_CYCLE;
+      is_observe_write <= next_kind == EV_CFG_WRITE && next_address[7:5] == 3'd0;
+      is_clear <= next_kind == EV_CFG_WRITE && next_address == REG_CONTROL && next_data[EV_CFG_DATA_LSB];
+      is_status_write <= next_kind == EV_CFG_WRITE && next_address == REG_STATUS;
+      is_status_read <= next_kind == EV_CFG_READ && next_address == REG_STATUS;
+      is_read_word <= next_kind == EV_CFG_READ && next_address != REG_STATUS;
+      makes_token <= next_kind == EV_GATE || next_kind == EV_CFG_READ
+                     || (next_kind == EV_CFG_WRITE && next_address == REG_STATUS);
+    end
+  end
+
+  // The table looks up its own copy of the gate number, so the wire from the west strip to the table falls
+  // in the cycle before the lookup. The table itself is still read in the decode stage, so a write from the
+  // head reaches the entry behind it without a bypass.
+  always_ff @(posedge entry_clk) begin
+    lookup_gate <= next_data[EV_GATE_LSB +: GATE_BITS];
+  end
+
+  // HEAD FIELDS
   assign gate = head_data[EV_GATE_LSB +: GATE_BITS];
   assign address = head_data[EV_CFG_ADDR_LSB +: 8];
   assign write_data = head_data[EV_CFG_DATA_LSB +: 64];
-
-  assign is_gate = kind == EV_GATE;
-  assign is_write = kind == EV_CFG_WRITE;
-  assign is_read = kind == EV_CFG_READ;
-  assign is_cycle = kind == EV_CYCLE;
-  assign is_observe = address[7:5] == 3'd0;
-  assign is_clear = is_write & (address == REG_CONTROL) & write_data[0];
-  assign is_status_write = is_write & (address == REG_STATUS);
-  assign makes_token = is_gate | is_read | is_status_write;
-  assign is_read_word = is_read & (address != REG_STATUS);
 
   // ADMISSION
   // Every kind waits for the front end and a credit, which keeps the stream in order.
@@ -103,12 +140,12 @@ module fse_cfg
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .write_enable   (admit & is_write & is_observe),
+    .write_enable   (admit & is_observe_write),
     .write_address  (address[4:0]),
     .write_data     (write_data),
     .read_address   (address[4:0]),
     .read_data      (observe_data),
-    .lookup_gate    (gate),
+    .lookup_gate    (lookup_gate),
     .lookup_observe (front_observe)
   );
 
@@ -130,7 +167,7 @@ module fse_cfg
 
   // READ DATA
   always_comb begin
-    if (is_observe) begin
+    if (address[7:5] == 3'd0) begin
       read_data = observe_data;
     end else if (address == REG_SIM_CYCLE) begin
       read_data = {32'd0, sim_cycle};
@@ -149,7 +186,7 @@ module fse_cfg
       token_next = {gate, TOKEN_GATE};
     end else if (is_status_write) begin
       token_next = {7'd0, write_data[3:0], TOKEN_STATUS_CLEAR};
-    end else if (address == REG_STATUS) begin
+    end else if (is_status_read) begin
       token_next = {11'd0, TOKEN_STATUS_READ};
     end else begin
       token_next = {11'd0, TOKEN_READ};

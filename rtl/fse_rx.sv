@@ -11,7 +11,9 @@ module fse_rx (
   output logic         ev_ready,
   output logic         head_valid,
   output logic [255:0] head_data,
-  input  logic         head_pop
+  input  logic         head_pop,
+  output logic         next_load,                 // head loads next_data at this edge
+  output logic [255:0] next_data
 );
 
   logic         skid_valid;
@@ -59,15 +61,18 @@ module fse_rx (
   end
 
   // HEAD REGISTER
+  assign next_load = head_load & (skid_valid | take);
+  assign next_data = skid_valid ? skid_data : ev_data;
+
   fse_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (head_load & (skid_valid | take)),
+    .en      (next_load),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= skid_valid ? skid_data : ev_data;
+    head_data <= next_data;
   end
 
   // SKID REGISTER

@@ -42,6 +42,8 @@ module fse_tile
   logic         head_valid;
   logic [255:0] head_data;
   logic         head_pop;
+  logic         next_load;
+  logic [255:0] next_data;
   logic         init_done;
 
   fse_rx u_rx (
@@ -56,7 +58,9 @@ module fse_tile
     .ev_ready       (ev_ready),
     .head_valid     (head_valid),
     .head_data      (head_data),
-    .head_pop       (head_pop)
+    .head_pop       (head_pop),
+    .next_load      (next_load),
+    .next_data      (next_data)
   );
 
   // DECODE AND CONFIGURATION
@@ -80,6 +84,8 @@ module fse_tile
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_pop      (head_pop),
+    .next_load     (next_load),
+    .next_data     (next_data),
     .init_done     (init_done),
     .front_ready   (front_in_ready),
     .lane_ready    (lane_ready),
