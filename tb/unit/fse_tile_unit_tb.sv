@@ -197,6 +197,22 @@ module fse_tile_unit_tb;
     ev_valid = 1'b0;
   endtask
 
+  // Back to back, so that each word is taken at the edge after the one before it when the tile is ready.
+  task automatic offer_burst(input logic [255:0] words[$]);
+    int i;
+    i = 0;
+    @(negedge clk);
+    ev_valid = 1'b1;
+    ev_data = words[0];
+    while (i < words.size()) begin
+      @(posedge clk);
+      if (ev_ready && rst_n) i++;
+      @(negedge clk);
+      if (i < words.size()) ev_data = words[i];
+      else ev_valid = 1'b0;
+    end
+  endtask
+
   function automatic logic [255:0] gate_event(int gate, logic [15:0] truth, logic [19:0] s0, logic [19:0] s1,
                                               logic [19:0] s2, logic [19:0] s3);
     logic [255:0] word;
@@ -350,6 +366,68 @@ module fse_tile_unit_tb;
     join
     phase_end("configuration reads beyond the read credits");
     check(read_credits_out, "read credits ran out and admission waited");
+
+    // OBSERVE write followed at once by gates of its word
+    begin
+      logic [255:0] burst[$];
+      burst = '{cfg_write(8'h03, 64'h0000_0000_0000_0020), gate_event(192 + 5, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                gate_event(192 + 6, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                cfg_write(8'h03, 64'h0000_0000_0000_0040), gate_event(192 + 5, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                gate_event(192 + 6, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                cfg_write(8'h04, 64'h1), gate_event(192 + 6, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                cfg_read(8'h03), cfg_write(8'h03, 64'h0), cfg_read(8'h03), gate_event(192 + 6, 16'h0001, 0, 0, 0, 0)};
+      offer_burst(burst);
+    end
+    phase_end("OBSERVE write followed at once by a gate of its word");
+
+    // OBSERVE write waiting in the head with a gate of its word in the skid
+    begin
+      logic [255:0] burst[$];
+      bit           skid_held;
+      ready_mode = 2;
+      for (int i = 0; i < 200; i++) begin
+        if (dut.u_cfg.credits == '0) begin
+          repeat (40) @(posedge clk);
+          if (dut.u_cfg.credits == '0) break;
+        end
+        offer(gate_event(400 + i, 16'h0001, 0, 0, 0, 0));
+        repeat (2) @(posedge clk);
+      end
+      burst = '{cfg_write(8'h0a, 64'h0000_0000_0000_0300), gate_event(640 + 9, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                gate_event(640 + 8, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0),
+                gate_event(640 + 10, 16'h0001, site(2, 1, 0, 0, 0), 0, 0, 0)};
+      fork
+        offer_burst(burst);
+        begin
+          repeat (12) @(posedge clk);
+          skid_held = dut.u_rx.head_valid && dut.u_rx.skid_valid && dut.u_cfg.is_observe_write
+                      && dut.u_rx.skid_data[1:0] == EV_GATE;
+          ready_mode = 0;
+        end
+      join
+      check(skid_held, "the write waits in the head with a gate in the skid");
+    end
+    phase_end("OBSERVE write followed by gates of its word through the skid");
+
+    // Random bursts of OBSERVE writes, reads and gates of the same words
+    ready_mode = 1;
+    for (int n = 0; n < 150; n++) begin
+      logic [255:0] burst[$];
+      int length;
+      length = 1 + $urandom % 6;
+      burst.delete();
+      for (int i = 0; i < length; i++) begin
+        int pick;
+        pick = $urandom % 100;
+        if (pick < 30) burst.push_back(cfg_write(8'($urandom % 4), {$urandom, $urandom}));
+        else if (pick < 40) burst.push_back(cfg_read(8'($urandom % 4)));
+        else burst.push_back(gate_event($urandom % 256, 16'h0001, site($urandom % 3, 1, 0, 0, 0), 0, 0, 0));
+      end
+      offer_burst(burst);
+      if ($urandom % 4 == 0) repeat ($urandom % 30) @(posedge clk);
+    end
+    ready_mode = 0;
+    phase_end("random bursts of OBSERVE writes and gates of their words");
 
     // Random traffic with random res_ready
     offer(cfg_write(8'h00, 64'hffff_0000_ffff_0000));
