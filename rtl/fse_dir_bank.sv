@@ -22,27 +22,43 @@ module fse_dir_bank
 );
 
   // WRITE WAY
-  // The write takes the way of its pair that the read does not use.
-  assign write_way = read_valid && read_index[0] == write_index[0] && !read_way;
+  // The write takes the way of its pair that the read does not use, and way 0 when the read is
+  // elsewhere.
+  logic conflict;
+
+  assign conflict = read_valid && read_index[0] == write_index[0];
+  assign write_way = conflict && !read_way;
 
   // MACROS
+  // The read's way comes from the way table late in the cycle, so the enables and addresses are
+  // worked out for both values and the way only selects between them.
   logic [127:0] rdata [2][2];
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     for (genvar w = 0; w < 2; w++) begin : g_way
-      logic       read_here;
-      logic       write_here;
-      logic [7:0] addr;
+      logic       read_pair;
+      logic       write_pair;
+      logic [1:0] read_here;
+      logic [1:0] write_here;
+      logic [1:0] enable;
+      logic [7:0] addr [2];
 
-      assign read_here = read_valid && read_index[0] == 1'(p) && read_way == 1'(w);
-      assign write_here = write_valid && write_index[0] == 1'(p) && write_way == 1'(w);
-      assign addr = write_here ? write_index[8:1] : read_index[8:1];
+      assign read_pair = read_valid && read_index[0] == 1'(p);
+      assign write_pair = write_valid && write_index[0] == 1'(p);
+
+      // index v: the read's way is v
+      for (genvar v = 0; v < 2; v++) begin : g_case
+        assign read_here[v] = read_pair && v == w;
+        assign write_here[v] = write_pair && (read_pair ? v != w : w == 0);
+        assign enable[v] = read_here[v] || write_here[v];
+        assign addr[v] = write_here[v] ? write_index[8:1] : read_index[8:1];
+      end
 
       fse_sram_256x128 u_sram (
         .clk   (clk),
-        .ce    (read_here || write_here),
-        .we    (write_here),
-        .addr  (addr),
+        .ce    (enable[read_way]),
+        .we    (write_here[read_way]),
+        .addr  (addr[read_way]),
         .wdata ({38'b0, write_word}),
         .rdata (rdata[p][w])
       );

@@ -63,16 +63,23 @@ module fse_front_issue
   assign is_gate = (head_kind == CMD_GATE);
   assign active = head_used & ~done & {4{is_gate}};
 
+  // in_bank[b][k]: fanin k waits for bank b. to_bank[b][k]: it is the bank's read this pass.
+  logic [3:0] in_bank [4];
+  logic [3:0] to_bank [4];
+
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      selected[k] = active[k];
-      for (int j = 0; j < k; j++) begin
-        if (active[j] && bank[j] == bank[k]) begin
-          selected[k] = 1'b0;
-        end
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        in_bank[b][k] = active[k] && bank[k] == 2'(b);
       end
+      to_bank[b][0] = in_bank[b][0];
+      to_bank[b][1] = in_bank[b][1] && !in_bank[b][0];
+      to_bank[b][2] = in_bank[b][2] && (in_bank[b][1:0] == 2'b0);
+      to_bank[b][3] = in_bank[b][3] && (in_bank[b][2:0] == 3'b0);
     end
   end
+
+  assign selected = to_bank[0] | to_bank[1] | to_bank[2] | to_bank[3];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -87,17 +94,7 @@ module fse_front_issue
 
   assign last_pass = ((active & ~got) == 4'b0);
 
-  // BANK CROSSBAR
-  logic [3:0] to_bank [4];
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 4; k++) begin
-        to_bank[b][k] = selected[k] && bank[k] == 2'(b);
-      end
-    end
-  end
-
+  // SKIPPED READS
   // A head that waited on the scoreboard waits again unless a write landed, so it skips the
   // reads to save their power.
   logic busy_wait;
@@ -113,6 +110,7 @@ module fse_front_issue
     end
   end
 
+  // BANK CROSSBAR
   always_comb begin
     read_index = '0;
     for (int b = 0; b < 4; b++) begin

@@ -39,19 +39,17 @@ module fse_scoreboard
   // Counts gates from issue to their directory write. The issue decision arrives late, so it
   // selects between counts worked out ahead.
   logic [PTR_BITS:0] flight;
-  logic [PTR_BITS:0] flight_up;
-  logic [PTR_BITS:0] flight_down;
+  logic [PTR_BITS:0] flight_issue;
+  logic [PTR_BITS:0] flight_hold;
 
-  assign flight_up = flight + (PTR_BITS+1)'(1);
-  assign flight_down = flight - (PTR_BITS+1)'(1);
+  assign flight_issue = retire ? flight : flight + (PTR_BITS+1)'(1);
+  assign flight_hold = retire ? flight - (PTR_BITS+1)'(1) : flight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight <= '0;
-    end else if (issue_gate && !retire) begin
-      flight <= flight_up;
-    end else if (retire && !issue_gate) begin
-      flight <= flight_down;
+    end else begin
+      flight <= issue_gate ? flight_issue : flight_hold;
     end
   end
 
