@@ -4,7 +4,7 @@ module fse_dir_bank
 (
   input  logic         clk,
 
-  // read of this cycle, index {row, pair}
+  // read of this cycle, index {pair, row}
   input  logic         read_valid,
   input  logic [8:0]   read_index,
   input  logic         read_way,
@@ -26,7 +26,7 @@ module fse_dir_bank
   // elsewhere.
   logic conflict;
 
-  assign conflict = read_valid && read_index[0] == write_index[0];
+  assign conflict = read_valid && read_index[8] == write_index[8];
   assign write_way = conflict && !read_way;
 
   // MACROS
@@ -43,15 +43,15 @@ module fse_dir_bank
       logic [1:0] enable;
       logic [7:0] addr [2];
 
-      assign read_pair = read_valid && read_index[0] == 1'(p);
-      assign write_pair = write_valid && write_index[0] == 1'(p);
+      assign read_pair = read_valid && read_index[8] == 1'(p);
+      assign write_pair = write_valid && write_index[8] == 1'(p);
 
       // index v: the read's way is v
       for (genvar v = 0; v < 2; v++) begin : g_case
         assign read_here[v] = read_pair && v == w;
         assign write_here[v] = write_pair && (read_pair ? v != w : w == 0);
         assign enable[v] = read_here[v] || write_here[v];
-        assign addr[v] = write_here[v] ? write_index[8:1] : read_index[8:1];
+        assign addr[v] = write_here[v] ? write_index[7:0] : read_index[7:0];
       end
 
       fse_sram_256x128 u_sram (

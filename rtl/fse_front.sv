@@ -221,7 +221,7 @@ module fse_front
   );
 
   // DIRECTORY BANKS
-  // Bank by gate bits 1:0, pair by gate bit 2, row by gate bits 10:3.
+  // Bank by gate bits 1:0, pair by gate bit 10, row by gate bits 9:2.
   logic [359:0] bank_word;
   logic [3:0]   bank_write_way;
 
@@ -235,7 +235,7 @@ module fse_front
       .write_index (write_gate[10:2]),
       .write_word  (write_word),
       .write_way   (bank_write_way[b]),
-      .data_pair   (s2_read_index[9*b]),
+      .data_pair   (s2_read_index[9*b+8]),
       .data_way    (s2_read_way[b]),
       .data_word   (bank_word[90*b +: 90])
     );

@@ -25,7 +25,7 @@ module fse_front_issue
 
   // directory reads of this cycle, one per bank
   output logic [3:0]           read_valid,
-  output logic [35:0]          read_index,     // bank b at [9b +: 9]: {row, pair}
+  output logic [35:0]          read_index,     // bank b at [9b +: 9]: gate bits 10:2
   input  logic [3:0]           read_way,       // way table entry of each bank's read
 
   // read stage
@@ -116,7 +116,7 @@ module fse_front_issue
     for (int b = 0; b < 4; b++) begin
       read_valid[b] = (to_bank[b] != 4'b0) && !quiet;
       for (int k = 0; k < 4; k++) begin
-        read_index[9*b +: 9] = read_index[9*b +: 9] | ({9{to_bank[b][k]}} & {fanin[k][10:3], fanin[k][2]});
+        read_index[9*b +: 9] = read_index[9*b +: 9] | ({9{to_bank[b][k]}} & fanin[k][10:2]);
       end
     end
   end

@@ -329,6 +329,7 @@ module fse_front_tb;
   int      cover_busy = 0;
   int      cover_write = 0;
   int      cover_quiet = 0;
+  int      cover_conflict = 0;
   int      cover_ready_low = 0;
   int      cover_flight_full = 0;
   int      cover_stale = 0;
@@ -450,6 +451,10 @@ module fse_front_tb;
       if (dut.u_issue.head_valid && (dut.u_issue.head_used & dut.fanin_busy) != 0) cover_busy++;
       if (dut.u_writeback.update_valid) cover_write++;
       if (dut.u_issue.quiet) cover_quiet++;
+      if (dut.g_bank[0].u_bank.write_valid && dut.g_bank[0].u_bank.conflict) cover_conflict++;
+      if (dut.g_bank[1].u_bank.write_valid && dut.g_bank[1].u_bank.conflict) cover_conflict++;
+      if (dut.g_bank[2].u_bank.write_valid && dut.g_bank[2].u_bank.conflict) cover_conflict++;
+      if (dut.g_bank[3].u_bank.write_valid && dut.g_bank[3].u_bank.conflict) cover_conflict++;
       if (!in_ready && dut.u_input.count != 0) cover_ready_low++;
       if (!dut.flight_room) cover_flight_full++;
       if (cmd_valid && cmd_kind == CMD_GATE && cmd_fanin_stale != 0) cover_stale++;
@@ -767,9 +772,9 @@ module fse_front_tb;
 
     check("coverage", cover_stall > 0 && cover_hold > 0 && cover_second_read > 0 && cover_busy > 0 &&
           cover_write > 0 && cover_ready_low > 0 && cover_flight_full > 0 && cover_stale > 0 &&
-          cover_site_status > 0 && cover_quiet > 0,
-          $sformatf("build stalls %0d, hold %0d, second reads %0d, busy %0d, reads skipped %0d, writes %0d, ready low %0d, flight full %0d, stale %0d, site status %0d",
-                    cover_stall, cover_hold, cover_second_read, cover_busy, cover_quiet, cover_write,
+          cover_site_status > 0 && cover_quiet > 0 && cover_conflict > 0,
+          $sformatf("build stalls %0d, hold %0d, second reads %0d, busy %0d, reads skipped %0d, write beside a read %0d, writes %0d, ready low %0d, flight full %0d, stale %0d, site status %0d",
+                    cover_stall, cover_hold, cover_second_read, cover_busy, cover_quiet, cover_conflict, cover_write,
                     cover_ready_low, cover_flight_full, cover_stale, cover_site_status));
 
     $display("%0d passed, %0d failed", passed, failed);
