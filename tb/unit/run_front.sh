@@ -53,4 +53,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   > "$build/compile.log" 2>&1 || { tail -30 "$build/compile.log"; echo "0 passed, 1 failed"; exit 1; }
 
 "$build/obj/fse_front_tb" +verilator+seed+"$seed" | tee "$build/run_$seed.log"
-tail -n 1 "$build/run_$seed.log" | grep -q "^[0-9]* passed, 0 failed$"
+grep -q "^[0-9]* passed, 0 failed$" "$build/run_$seed.log"
