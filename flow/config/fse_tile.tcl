@@ -7,7 +7,8 @@ set spine 50.0                       ;# west-east channel between the north and 
 set channel 12.0                     ;# any other channel between partitions
 set edge_margin 1.5                  ;# north and south of the lane rows
 set min_strip 10.0                   ;# least width of the west and east strips of top logic
-set west_share 0.3                   ;# the receive strip's share; the result queues take the rest
+set west_units {u_rx.* u_cfg.* u_reset.*}
+set east_units {g_east* u_tokens.* u_reads.* u_assembly.* u_output.*}
 set macro_halo 1.0
 set pin_layers {M4 M6}
 

@@ -284,6 +284,42 @@ def check_channels(report, design, macros, settings):
                 "widest channel between partitions besides the spine %.1f um (limit %.0f)" % (widest, settings["channel"]))
 
 
+def check_units(report, design, macros, settings):
+    """Registers of the top's west units lie west of the lanes and off the front end, those of its east units east
+    of the lanes. Repair may move a register up to one channel width into the spine's ends."""
+    blocks = {name: box_of(c, macros) for name, c in design["components"].items()
+              if macros[c["master"]]["class"] == "BLOCK"}
+    front = blocks.get("u_front")
+    lanes = [box for name, box in blocks.items() if name.startswith("u_lane")]
+    if not front or len(lanes) != 4:
+        report.item("units", False, "u_front or the four lanes are missing")
+        return
+    lane_start = min(box[0] for box in lanes)
+    lane_end = max(box[2] for box in lanes)
+    counts = {}
+    for unit in ("west", "east"):
+        patterns = settings[unit + "_units"]
+        patterns = patterns if isinstance(patterns, list) else [patterns]
+        regexes = [re.compile(re.escape(p).replace(r"\*", ".*") + "$") for p in patterns]
+        total = outside = 0
+        for name, component in design["components"].items():
+            if not component["place"] or not component["master"].startswith(("SDF", "DFF", "ICG")):
+                continue
+            if not any(r.match(name.replace("\\", "")) for r in regexes):
+                continue
+            total += 1
+            x, y = component["place"][:2]
+            if unit == "west":
+                inside = x < lane_start and not (front[0] - TOLERANCE < x < front[2] and front[1] < y < front[3])
+            else:
+                inside = x >= lane_end - settings["channel"]
+            outside += not inside
+        counts[unit] = (total, outside)
+    ok = all(total and not outside for total, outside in counts.values())
+    report.item("units", ok, "west units %d registers, %d off the west strip, bands and spine end; east units %d, %d off the east strip and spine end"
+                % (counts["west"] + counts["east"]))
+
+
 def trace_forward(net, nets, components, macros, output_net, stop_pin):
     """Loads of a net reached through buffers and inverters."""
     found = []
@@ -418,6 +454,7 @@ def main():
     check_pins(report, level, design)
     check_macros(report, level, design, macros, settings)
     if level == "fse_tile":
+        check_units(report, design, macros, settings)
         check_channels(report, design, macros, settings)
     check_scan(report, design, macros, settings)
     check_layers(report, level, design, settings)

@@ -2,6 +2,16 @@ set input 5_stitch.odb
 source flow/scripts/open.tcl
 set_routing_layers -signal $routing_layers
 
+# FENCES
+# The fences have placed the top's units. Repair buffers would join no group and be pushed out of
+# them, across the front end, so the fences go before repair.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

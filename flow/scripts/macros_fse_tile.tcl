@@ -1,8 +1,9 @@
 # The four lanes stand in two columns around a west-east spine, the north ones as placed (pins on
 # their south edge) and the south ones flipped in y (pins on their north edge), so every lane's
-# pins face the spine. The front end sits west of them, centred on the spine, with the top's
-# configuration and observe logic in the bands above and below it. The top's receive logic takes a
-# strip along the west pins, and its result queues and assembly a strip along the east pins.
+# pins face the spine. The front end sits west of them, centred on the spine. The top's receive,
+# configuration and reset units are fenced into the west strip and the bands above and below the
+# front end, and its queues, assembly and output register into the east strip. Stations stay free
+# and find their place along the spine.
 
 # PARTITIONS BY QUERY
 foreach name {u_front u_lane0 u_lane1 u_lane2 u_lane3} {
@@ -17,19 +18,95 @@ set front [[$block findInst u_front] getMaster]
 set front_width [expr {[$front getWidth] / double($dbu)}]
 set front_height [expr {[$front getHeight] / double($dbu)}]
 
+# UNITS
+# Registers and clock gates carry their unit in their name. A gate joins the unit that all its
+# loads lead to, or failing that the unit that all its drivers come from; the rest stays free.
+interp recursionlimit {} 100000
+proc named_unit {inst} {
+  foreach unit {west east} {
+    foreach pattern [set ::${unit}_units] {
+      if {[string match $pattern [$inst getName]]} {
+        return $unit
+      }
+    }
+  }
+  return ""
+}
+proc cone_units {inst direction} {
+  global cone
+  set key "$direction [$inst getId]"
+  if {[info exists cone($key)]} {
+    return $cone($key)
+  }
+  set cone($key) {}
+  set units {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {($direction eq "out") != [$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {($direction eq "out") == [$other isOutputSignal]} {
+        continue
+      }
+      set next [$other getInst]
+      set master [$next getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set unit [named_unit $next]
+      if {$unit ne ""} {
+        lappend units $unit
+      } elseif {![$master isSequential]} {
+        lappend units {*}[cone_units $next $direction]
+      }
+    }
+  }
+  set cone($key) [lsort -unique $units]
+  return $cone($key)
+}
+set unit_cells {west {} east {}}
+set unit_area {west 0.0 east 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set unit [named_unit $inst]
+  if {$unit eq "" && ![$master isSequential]} {
+    set units [cone_units $inst out]
+    if {[llength $units] != 1} {
+      set units [cone_units $inst in]
+    }
+    if {[llength $units] == 1} {
+      set unit [lindex $units 0]
+    }
+  }
+  if {$unit ne ""} {
+    dict lappend unit_cells $unit $inst
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+foreach unit {west east} {
+  puts [format "%s units: %d cells, %.1f um2" $unit [llength [dict get $unit_cells $unit]] [dict get $unit_area $unit]]
+}
+
 # OUTLINE
-# The height is the two lane rows, the spine and a margin at each edge. The top's own cells fill
-# the bands beside the front end and the spine first, and the rest goes into the two edge strips,
-# shared by west_share.
+# The height is the two lane rows, the spine and a margin at each edge. The west units fill the
+# bands above and below the front end first and take a strip along the west edge for the rest; the
+# east units take a strip along the east edge. Both are sized at the level's utilization.
 set die_height [expr {2 * $edge_margin + 2 * $lane_height + $spine}]
 if {$die_height < $front_height + 2 * $channel} {
   error "the front end is taller than the lane rows and the spine"
 }
-set top_area [expr {$cell_area * 100.0 / $utilization}]
-set bands_area [expr {$front_width * ($die_height - $front_height) + (2 * $lane_width + 2 * $channel) * $spine}]
-set strips_width [expr {max(0.0, $top_area - $bands_area) / $die_height}]
-set west_width [expr {max($min_strip, $west_share * $strips_width)}]
-set east_width [expr {max($min_strip, (1.0 - $west_share) * $strips_width)}]
+set bands_area [expr {$front_width * ($die_height - $front_height - 2 * $macro_halo)}]
+set west_need [expr {[dict get $unit_area west] * 100.0 / $utilization}]
+set east_need [expr {[dict get $unit_area east] * 100.0 / $utilization}]
+set west_width [expr {max($min_strip, ($west_need - $bands_area) / $die_height)}]
+set east_width [expr {max($min_strip, $east_need / $die_height)}]
 set front_x $west_width
 set lane_x0 [expr {$front_x + $front_width + $channel}]
 set lane_x1 [expr {$lane_x0 + $lane_width + $channel}]
@@ -64,3 +141,31 @@ foreach region [list \
     [list $lane_x0 [expr {$north_y + $lane_height}] $lane_end $die_height]] {
   create_blockage -region $region
 }
+
+# FENCES
+# The fences hold the units during global placement only (see detail_place.tcl).
+proc fence {name boxes cells} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $::dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+set front_box [[$block findInst u_front] getBBox]
+set front_left [expr {[$front_box xMin] / double($dbu)}]
+set front_right [expr {[$front_box xMax] / double($dbu)}]
+set front_bottom [expr {[$front_box yMin] / double($dbu) - $macro_halo}]
+set front_top [expr {[$front_box yMax] / double($dbu) + $macro_halo}]
+fence west [list \
+    [list 0 0 $front_left $die_height] \
+    [list $front_left 0 $front_right $front_bottom] \
+    [list $front_left $front_top $front_right $die_height]] [dict get $unit_cells west]
+fence east [list [list $lane_end 0 $die_width $die_height]] [dict get $unit_cells east]
+puts [format "west fence %.1f um2 for %.1f um2 of cells, east fence %.1f um2 for %.1f um2" \
+    [expr {$front_left * $die_height + ($front_right - $front_left) * ($die_height - $front_top + $front_bottom)}] \
+    [dict get $unit_area west] [expr {($die_width - $lane_end) * $die_height}] [dict get $unit_area east]]

@@ -5,7 +5,7 @@ source flow/scripts/open.tcl
 # Each DFFHQN becomes the SDFH of the same size and threshold. The library gives both only QN and
 # the same function while SE is low, so D, CLK and QN keep their nets. SE joins scan_en, and SI
 # stays open until the chains are stitched after global placement. The instance keeps its name,
-# so the register still pairs with its RTL.
+# so the register still pairs with its RTL, and it stays in its fence.
 set scan_en [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -13,6 +13,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -23,6 +24,9 @@ foreach inst [$block getInsts] {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SE] connect $scan_en
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   incr swapped
 }
 puts "swapped $swapped flops for scan flops"
