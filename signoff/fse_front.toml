@@ -24,3 +24,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in and stitched by location after the floorplan"
+
+# PARTITION BUDGETS
+# Derived in the specification, section Budgets: every port is registered inside, the top's hop
+# between two port registers takes the rest of the cycle, and one set serves every placement.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.678]
+output_ns = [0.0, 0.658]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -41,3 +41,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in and stitched by location after the floorplan"
+
+# SCAN PINS IN FUNC AND THE CLOCK PIN
+# The scan pins carry nothing in func, where they keep the west edge's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
