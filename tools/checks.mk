@@ -3,7 +3,7 @@
 CHECKS ?= /var/cache/moray-build/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks netlists eqcheck fourstate scan-shift vt-share
+.PHONY: checks netlists eqcheck fourstate scan-shift vt-share test-checks
 
 checks: eqcheck fourstate scan-shift vt-share
 netlists: $(addprefix netlist-,$(LEVELS))
@@ -48,3 +48,7 @@ scan-shift: netlists
 # SLVT SHARE
 vt-share: netlists
 	@python3 scripts/vt_share.py $(foreach level,$(LEVELS),$(level)=$(call last_netlist,$(level)))
+
+# TESTS OF THE CHECKS
+test-checks:
+	python3 -m pytest -q tests/checks tools/eqcheck
