@@ -78,3 +78,4 @@ $(BUILD)/views/%.lib: $(BUILD)/%/placed.odb flow/scripts/timing_model.tcl $(STAG
 $(BUILD)/fse_tile/1_floorplan.odb: $(BUILD)/views/fse_lane.lef $(BUILD)/views/fse_front.lef
 $(BUILD)/fse_tile/4_global.odb: $(BUILD)/views/fse_lane.lib $(BUILD)/views/fse_front.lib
 include tools/checks.mk
+include ci.mk
