@@ -29,6 +29,17 @@ proc initialize_die {width height} {
 source flow/scripts/macros_$level.tcl
 
 # PINS
+# The supply straps run out to the die edge, and a pin beside one breaks the end-of-line rules on
+# its layer, so the pins keep clear of every strap pair (first strap at offset, pair wide).
+proc strap_exclusions {edges offset pitch pair length} {
+  set exclusions {}
+  for {set at $offset} {$at < $length} {set at [expr {$at + $pitch}]} {
+    foreach edge $edges {
+      lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $at - 0.2)}] [expr {$at + $pair + 0.2}]]
+    }
+  }
+  return $exclusions
+}
 source flow/scripts/pins_$level.tcl
 
 write_db $build/1_floorplan.odb

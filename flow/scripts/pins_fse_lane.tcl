@@ -15,4 +15,5 @@ set_io_pin_constraint -region bottom:0-$west_end -pin_names [get_ports {cmd_* la
 set_io_pin_constraint -region bottom:$west_end-$middle -pin_names [get_ports {rst_n scan_*}]
 set_io_pin_constraint -region bottom:$middle-$writeback_end -pin_names [get_ports {rsp_ready rsp_valid rsp_loc*}]
 set_io_pin_constraint -region bottom:$writeback_end-$width -pin_names [get_ports {rsp_gate* rsp_good* rsp_observe rsp_stale rsp_status* rsp_overflow rsp_det_*}]
-place_pins -hor_layers M4 -ver_layers $pin_layers
+# M5 straps of pdn_block.tcl
+place_pins -hor_layers M4 -ver_layers $pin_layers {*}[strap_exclusions bottom 0.3 5.4 0.312 $width]

@@ -34,4 +34,6 @@ foreach port [concat {*}[dict values $lane_scan]] {
   set other_scan [delete_from_list $other_scan [get_ports $port]]
 }
 set_io_pin_constraint -region bottom:$front_x-$front_end -pin_names $other_scan
-place_pins -hor_layers $pin_layers -ver_layers {M5 M7}
+# M6 straps of pdn_top.tcl on the west and east edges, M5 straps on the south edge
+place_pins -hor_layers $pin_layers -ver_layers {M5 M7} {*}[strap_exclusions {left right} 0.513 5.4 0.672 $die_height] \
+  {*}[strap_exclusions bottom 0.3 5.4 0.312 $die_width]
