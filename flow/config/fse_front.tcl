@@ -17,3 +17,13 @@ set scan_chains 4
 set place_density 0.70
 set utilization_limit 75             ;# placed, with taps, scan flops and repair
 set routing_layers M2-M6
+
+# CLOCK TREE
+set clock_max_skew 30                ;# ps, the port registers' limit around the mean arrival
+set hold_margin 5                    ;# ps over the uncertainty, for flat timing at the top
+set scan_step 2                      ;# ps of clock arrival that one scan link may climb
+
+# ROUTING
+set routing_adjustments {M2-M6 0.25}
+set route_time_limit 1500             ;# s of detailed routing, within the half hour of a command
+set eco_rounds 3

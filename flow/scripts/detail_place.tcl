@@ -1,5 +1,6 @@
 set input 5_stitch.odb
 source flow/scripts/open.tcl
+source flow/scripts/reports.tcl
 set_routing_layers -signal $routing_layers
 
 # FENCES
@@ -24,12 +25,7 @@ check_placement
 
 # TIMING AT SS ON PLACED WIRES
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/placed_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build/placed_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/placed_limits.rpt
-report_design_area > $build/placed_area.rpt
-report_wns -digits 1
-report_tns -digits 1
+stage_reports placed
 report_design_area
 
 write_db $build/placed.odb

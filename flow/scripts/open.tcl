@@ -15,14 +15,29 @@ if {$input eq "synth.v"} {
     }
   }
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# Placement times at the slow corner alone. Later stages name their corners, and each corner gets
+# its own cell libraries and partition views; the macros have one view for all.
+if {![info exists corners]} {
+  set corners {}
 }
-if {[info exists partitions]} {
-  foreach partition $partitions {
-    set model [file join [file dirname $build] views $partition.lib]
-    if {[file exists $model]} {
-      read_liberty $model
+if {[llength $corners]} {
+  define_corners {*}$corners
+}
+set corner_libs {slow LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES}
+foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+  set where [expr {[llength $corners] ? [list -corner $corner] : {}}]
+  foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(MACRO_LIB_FILES)] {
+    read_liberty {*}$where $lib
+  }
+  if {[info exists partitions]} {
+    foreach partition $partitions {
+      set model [file join [file dirname $build] views ${partition}_$corner.lib]
+      if {![llength $corners] || ![file exists $model]} {
+        set model [file join [file dirname $build] views $partition.lib]
+      }
+      if {[file exists $model]} {
+        read_liberty {*}$where $model
+      }
     }
   }
 }
@@ -36,7 +51,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS AND WIRES
-read_sdc flow/sdc/$level.sdc
+if {![info exists sdc]} {
+  set sdc flow/sdc/$level.sdc
+}
+read_sdc $sdc
 set_dont_use $::env(LAYOUT_DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform's clock wire is an average over all layers, but the tree runs on M5 and above.

@@ -1,0 +1,242 @@
+set input placed.odb
+set corners {slow fast}
+source flow/scripts/open.tcl
+source flow/scripts/reports.tcl
+set_routing_layers -signal $routing_layers
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well before the registers, and
+# hold repair would then pad every macro input. Their clock pins come off before the tree and go
+# onto a register leaf of their own clock after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend macro_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $macro_clocks] macro clock pins off the tree"
+
+# TREE
+clock_tree_synthesis -max_skew $clock_max_skew
+
+# Each macro pin gets a leaf buffer of its own, a twin of the leaf buffer whose registers lie
+# nearest to it (clock gates are early and do not count), fed from the same net and placed at the
+# pin. The macro is then clocked with the registers, and its long branch does not slow a leaf.
+proc clock_leaves {root} {
+  set leaves {}
+  set todo [list [list $root 0]]
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item net inverted
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [list [$output getNet] [expr {$inverted ^ [regexp {INV} [$master getName]]}]]
+          }
+        }
+      }
+    }
+    if {$registers && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+proc sinks_center {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      incr count
+    }
+  }
+  return [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]]
+}
+set leaves {}
+set macro_buffers 0
+foreach item $macro_clocks {
+  lassign $item iterm root
+  if {![dict exists $leaves $root]} {
+    dict set leaves $root [lmap leaf [clock_leaves [$block findNet $root]] { list $leaf {*}[sinks_center $leaf] }]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set leaf_buffer ""
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name [format "clkbuf_macro_%d" [incr macro_buffers]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "%s/%s on %s beside %s, whose registers are %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $name [$leaf_buffer getName] [expr {$best_distance / $dbu}]]
+}
+global_connect
+detailed_placement
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# A chain link from a register to a later-clocked one misses hold in shift, and padding every such
+# link took about one hold buffer a register. Each chain keeps its registers but takes them leaf
+# by leaf of the clock tree, from the latest leaf to the earliest in steps of scan_step (nearest
+# first within a step), and in a serpentine of 5 um rows within a leaf. A link then never goes to
+# a register clocked more than a step later.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# Repair may have put buffers and inverter pairs on the chain ports and links, so the walk looks
+# through them and takes an SI or scan_out only behind an even count of inverters.
+proc behind_buffers {net test} {
+  set todo [list [list $net "" 0]]
+  set seen {}
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item net first inverted
+    if {[dict exists $seen "[$net getId] $inverted"]} {
+      continue
+    }
+    dict set seen "[$net getId] $inverted" 1
+    if {!$inverted} {
+      foreach bterm [$net getBTerms] {
+        if {[{*}$test bterm $bterm]} {
+          return [list $bterm [expr {$first eq "" ? $bterm : $first}]]
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {!$inverted && [{*}$test iterm $iterm]} {
+        return [list $iterm [expr {$first eq "" ? $iterm : $first}]]
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend todo [list [$output getNet] [expr {$first eq "" ? $iterm : $first}] \
+              [expr {$inverted ^ [regexp {INV} [$master getName]]}]]
+        }
+      }
+    }
+  }
+  return {}
+}
+proc is_scan_input {kind object} {
+  expr {$kind eq "iterm" && [[$object getMTerm] getName] eq "SI"}
+}
+proc is_scan_output {kind object} {
+  expr {$kind eq "bterm" && [string match scan_out* [$object getName]]}
+}
+set reordered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[\d+\]$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set chain {}
+  set found [behind_buffers [$bterm getNet] is_scan_input]
+  if {![llength $found]} {
+    continue
+  }
+  set head [[lindex $found 0] getNet]
+  while {[llength $found]} {
+    set inst [[lindex $found 0] getInst]
+    lappend chain $inst
+    set found [behind_buffers [[$inst findITerm QN] getNet] is_scan_input]
+  }
+  set tail [behind_buffers [[[lindex $chain end] findITerm QN] getNet] is_scan_output]
+  if {![llength $tail]} {
+    error "the chain from [$bterm getName] breaks after [llength $chain] registers"
+  }
+  set tail [lindex $tail 1]
+
+  set groups {}
+  foreach inst $chain {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $groups {
+    set arrival 0.0
+    set x 0.0
+    set y 0.0
+    set serpentine {}
+    foreach inst $members {
+      set arrival [expr {max($arrival, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise])}]
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x / double([llength $members])}]
+      set y [expr {$y + $inst_y / double([llength $members])}]
+      set row [expr {int($inst_y / ($dbu * 5.0))}]
+      lappend serpentine [list $inst $row [expr {$row % 2 ? -$inst_x : $inst_x}]]
+    }
+    set members [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $serpentine]] { lindex $item 0 }]
+    set row [expr {int($y / ($dbu * 5.0))}]
+    lappend keyed [list $members [expr {-int(floor($arrival / $scan_step))}] $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  set order [concat {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 3 $keyed]]] { lindex $item 0 }]]
+
+  # Only the SI pins and the pin that leads to scan_out move; the functional loads of QN stay.
+  set previous $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail connect $previous
+  incr reordered
+}
+puts "$reordered scan chains in order of clock arrival"
+
+# REPAIR ON THE BUILT TREE
+# The port budgets count from the registers' mean clock arrival, which the SDC reads from the tree.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+stage_reports cts
+write_db $build/cts.odb
