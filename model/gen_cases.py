@@ -7,8 +7,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fse_model import (  # noqa: E402
-    CTRL_DRAIN, CTRL_END, CTRL_EVENT, CTRL_IDLE, CTRL_RESET, GATES, LANES, REG_CONTROL, REG_ID, REG_SIM_CYCLE,
-    REG_STATUS, TT_AND2, TT_AND4, TT_COPY0, TT_MUX, TT_ONE, TT_OR2, TT_OR4, TT_XOR2, TT_XOR4, TT_ZERO, Tile,
+    CTRL_DRAIN, CTRL_END, CTRL_EVENT, CTRL_IDLE, CTRL_RESET, GATES, LANES, MERGE_WIDTH, REG_CONTROL, REG_ID,
+    REG_SIM_CYCLE, REG_STATUS, TT_AND2, TT_AND4, TT_COPY0, TT_MUX, TT_ONE, TT_OR2, TT_OR4, TT_XOR2, TT_XOR4, TT_ZERO,
+    Tile,
     cfg_read_word, cfg_write_word, cycle_word, decode_result, gate_word, lfsr_step, locator_fields, result_line, run,
     site, stimulus_line,
 )
@@ -28,6 +29,9 @@ class Case:
         self.items = []
         self.results = []
         self.observe = [0] * 32
+        self.gate_merged = {}
+        self.gate_blocks = {}
+        self.phases = []
 
     # STIMULUS
     def event(self, word):
@@ -43,6 +47,8 @@ class Case:
         words = self.event(gate_word(gate, fanins, truth, used, sites, site_count, reserved))
         result = decode_result(words[-1])
         result["merged"] = [lane.merged - count for lane, count in zip(self.tile.lanes, before)]
+        self.gate_merged[len(self.items) - 1] = sum(result["merged"])
+        self.gate_blocks[len(self.items) - 1] = max(1, max(-(-count // MERGE_WIDTH) for count in result["merged"]))
         return result
 
     def cycle(self):
@@ -92,6 +98,21 @@ class Case:
 
     def index(self):
         return len(self.items)
+
+    def phase(self, name, first, last):
+        """Record lines first to last as a phase.
+
+        Besides its lines, a phase carries its merged entries, those of every gate but the first, and the cycles that
+        the events after the first gate take at the lanes' root rate: a gate takes as many cycles as its fullest lane
+        has blocks, and at least one, and every other event takes one.
+        """
+        lines = [line for line in sorted(self.gate_merged) if first <= line <= last]
+        total = sum(self.gate_merged[line] for line in lines)
+        later = total - (self.gate_merged[lines[0]] if lines else 0)
+        start = lines[0] + 1 if lines else last + 1
+        cycles = sum(self.gate_blocks.get(line, 1) for line in range(start, last + 1)
+                     if self.items[line][0] == CTRL_EVENT)
+        self.phases.append((name, first, last, total, later, cycles))
 
     # FILES
     def finish(self, folder):
@@ -433,6 +454,39 @@ def case_observe_detect():
     check(result["lanes"][3]["length"] == 7 and losses >= 3, "target lost a few times, then dropped")
     case.gate(300, (previous,), TT_COPY0)
     case.read(REG_STATUS)
+
+    # two words in every bank in each of two blocks in a row, then a gate whose blocks check one word a bank
+    case.cycle()
+    case.gate(zero, truth=TT_ZERO)
+    for lane in range(LANES):
+        words = [0x20 + 4 * lane + k for k in range(4)]
+        detected = [[word << 8 | 1 << 2 | bank for bank in range(4)] for word in words]
+        fillers = [[word << 8 | (40 + bank) << 2 | bank for bank in range(4)] for word in words]
+        gate = 1200 + 8 * lane
+        leaf(case, gate, lane_faults(lane, detected[0] + detected[2]))
+        leaf(case, gate + 1, lane_faults(lane, detected[1] + detected[3]))
+        result = xor_gate(case, 1060 + lane, [gate, gate + 1])
+        check(result["lanes"][lane]["detected"], "sixteen detections")
+        leaf(case, gate + 2, lane_faults(lane, fillers[0] + fillers[2]))
+        leaf(case, gate + 3, lane_faults(lane, fillers[1] + fillers[3]))
+        xor_gate(case, gate + 4, [gate + 2, gate + 3])
+        result = xor_gate(case, gate + 5, [1060 + lane, gate + 4])
+        check(result["lanes"][lane]["length"] == 16, "every detection of both blocks dropped")
+
+    # detection beats of 8, 5, 8 and of 7, 6, 8 faults hold 13 faults ahead of a full beat
+    for number, pattern in enumerate(([1] * 8 + [1] * 5 + [2] * 3 + [1] * 8,
+                                      [1] * 7 + [2] + [1] * 6 + [2] * 2 + [1] * 8)):
+        base = 0x3C00 + 0x40 * number
+        ones = lane_faults(0, [base + k for k, value in enumerate(pattern) if value == 1])
+        unknowns = lane_faults(0, [base + k for k, value in enumerate(pattern) if value == 2])
+        gate = 1240 + 8 * number
+        for part in range(3):
+            leaf(case, gate + part, ones[8 * part:8 * part + 8])
+        x_leaf(case, gate + 3, unknown, zero, unknowns)
+        xor_gate(case, gate + 4, [gate, gate + 1, gate + 2, gate + 3])
+        result = case.gate(1070 + number, (gate + 4,), TT_COPY0)
+        check(result["lanes"][0]["length"] == 24 and result["lanes"][0]["detected"], "21 detections, 3 unknowns")
+    case.read(REG_STATUS)
     return case
 
 
@@ -543,6 +597,23 @@ def case_cycles():
     check(result["stale"], "two cycles back")
     case.read(REG_STATUS)
     case.read(REG_SIM_CYCLE)
+
+    # in every group of 32 gates, a neighbour issued in the next cycle leaves a gate's age alone
+    groups = range(GATES // 32)
+    case.cycle()
+    constants()
+    for group in groups:
+        case.gate(32 * group + 24, (one,), TT_COPY0, [site(0x7000 + group, 0, 0)])
+    case.cycle()
+    constants()
+    for group in groups:
+        case.gate(32 * group + 25, (zero,), TT_COPY0)
+    case.cycle()
+    constants()
+    for group in groups:
+        result = case.gate(32 * group + 26, (32 * group + 24,), TT_COPY0)
+        check(result["stale"] and result["good"] == 1, "two cycles back beside a newer neighbour")
+    case.read(REG_STATUS)
     return case
 
 
@@ -616,6 +687,30 @@ def case_heap_overflow():
     result = xor_gate(case, 1802, [1800, 1801])
     check(result["lanes"][1]["length"] == 1024 and not result["lanes"][1]["overflow"], "1024 entries")
     case.read(REG_STATUS)
+
+    # Words 121 to 123 of the even half are written while every heap copy reads a word of the odd half.
+    # The source list is written with no read beside it, so each copy holds it in way 0.
+    case.cycle()
+    if case.tile.lanes[0].heap.parity == 0:
+        case.cycle()
+    for lane in range(LANES):
+        leaf(case, 1900 + lane, [(0x2000 + 8 * lane + j) << 2 | lane for j in range(8)])
+    case.gate(1904, (1900, 1901, 1902, 1903), TT_OR4)
+    case.drain()
+    leaf(case, 1905, [0x2100 << 2 | lane for lane in range(LANES)])
+    case.drain()
+    case.cycle()
+    for gate in range(100, 221):
+        case.gate(gate, (1904,), TT_COPY0)
+    for gate in range(300, 324):
+        case.gate(gate, (1905, 1905, 1905, 1905), TT_AND4)
+    check(case.lengths(300) == [1] * 4 and locator_fields(case.tile.locators[300][3])[0] == 121, "word 121")
+    case.drain()
+    case.idle(20)
+    for number in range(8):
+        result = case.gate(400 + number, [300 + (number + k) % 8 for k in range(4)], TT_AND4)
+        check(result["lanes"][3]["length"] == 1, "read through every copy")
+    case.read(REG_STATUS)
     return case
 
 
@@ -638,9 +733,16 @@ def case_reset_traffic():
     case.read(REG_ID)
     campaign(2)
     case.drain()
+    last = netlist.logic[-1]
     case.reset(3)
     case.gate(0, truth=TT_ZERO)
     case.read(REG_STATUS)
+
+    # the last gate written before the reset is invalid after it, at any distance
+    for number in range(4):
+        case.idle(2 * number)
+        result = case.gate(901 + number, (last, 0), TT_OR2)
+        check(result["good"] == 2 and not result["stale"], "gate from before the reset")
     campaign(1)
     case.reset(8)
     case.write(0, 1)
@@ -683,6 +785,13 @@ def case_campaigns():
     case.read(REG_SIM_CYCLE)
     case.read(REG_STATUS)
     case.read(first.observed[0] >> 6)
+
+    # the last gate written before the clear stays invalid however long after it is read
+    case.gate(1603, truth=TT_ONE)
+    for gate in range(1604, 1610):
+        result = case.gate(gate, (1600, 1603), TT_AND2)
+        check(result["good"] == 2 and not result["stale"], "cleared gate")
+        case.idle(gate - 1603)
     result = case.gate(first.flops[0], (first.data[first.flops[0]],), TT_COPY0)
     check(result["good"] == 2 and sum(lane["length"] for lane in result["lanes"]) == 0, "old gate reads as X")
     result = case.gate(1500, (1400,), TT_COPY0)
@@ -708,47 +817,109 @@ def case_campaigns():
 def case_dependent():
     case = Case("dependent", 99)
     rng = case.random
-
-    # previous cycle: 256 sources, 64 in each bank
     fault = iter(range(0, 60000, 3))
+    distance = 20
+
+    def some_sites():
+        return [site(next(fault), rng.randrange(5), rng.getrandbits(1))] if rng.random() < 0.3 else []
+
+    def others(dependent):
+        """Fanins from the previous cycle in the three banks that the dependent fanin leaves free."""
+        fanins = [rng.randrange(59) * 4 + b for b in range(4)]
+        fanins[dependent & 3] = dependent
+        return fanins
+
+    # 236 sources in the previous cycle and 20 after the cycle start, so the chain's first gates read
+    # the last sources exactly 20 events back and every other fanin from further back
     for gate in range(256):
+        if gate == 256 - distance:
+            case.cycle()
         sites = [site(next(fault), 0, rng.getrandbits(1)) for _ in range(rng.randrange(3))]
         case.gate(gate, truth=rng.choice([TT_ZERO, TT_ONE]), sites=sites)
-    case.cycle()
 
-    # every gate at index i + 20 reads the gate at index i, the other fanins come from the previous cycle
+    # every gate reads the gate 20 events before it
     first = case.index()
-    issued = []
+    issued = list(range(256 - distance, 256))
     for i in range(400):
         gate = 256 + i
-        fanins = [rng.randrange(64) * 4 + b for b in range(4)]
-        if i >= 20:
-            dependent = issued[i - 20]
-            fanins[dependent & 3] = dependent
         truth = rng.choice([TT_AND4, TT_OR4, 0x7FFF, 0x0001, TT_XOR2, TT_MUX])
-        sites = [site(next(fault), rng.randrange(5), rng.getrandbits(1))] if rng.random() < 0.3 else []
-        result = case.gate(gate, fanins, truth, sites)
+        result = case.gate(gate, others(issued[i]), truth, some_sites())
         check(max(result["merged"]) <= 8, "short lists")
+        check(case.items[case.index() - 1 - distance][1] >> 2 & 0x7FF == issued[i], "fanin 20 events back")
         issued.append(gate)
-    last = case.index() - 1
+    case.phase("clean", first, case.index() - 1)
+    case.drain()
+    case.idle(40)
+
+    # every gate but the first reads a gate 1 to 19 events before it, fanins in four banks
+    first = case.index()
+    near = []
+    for i in range(200):
+        gate = 700 + i
+        fanins = others(near[i - rng.randint(1, min(i, distance - 1))]) if i else others(issued[-1])
+        case.gate(gate, fanins, rng.choice([TT_AND4, TT_OR4, TT_XOR4, TT_MUX]), some_sites())
+        near.append(gate)
+    case.phase("near", first, case.index() - 1)
     case.drain()
     case.idle(40)
 
     # bank conflicts and back-to-back dependent gates
-    conflict_first = case.index()
+    first = case.index()
     for i in range(200):
-        gate = 700 + i
+        gate = 1000 + i
         bank = rng.randrange(4)
         fanins = [rng.randrange(64) * 4 + bank for _ in range(4)]
         if i and rng.random() < 0.5:
-            fanins[rng.randrange(4)] = 700 + i - rng.randrange(1, min(i, 4) + 1)
+            fanins[rng.randrange(4)] = 1000 + i - rng.randrange(1, min(i, 4) + 1)
         if rng.random() < 0.2:
             fanins[1] = fanins[0]
-        case.gate(gate, fanins, rng.choice([TT_AND4, TT_OR4, TT_XOR4, TT_MUX]),
-                  [site(next(fault), rng.randrange(5), rng.getrandbits(1))] if rng.random() < 0.3 else [])
-    conflict_last = case.index() - 1
-    case.notes = [f"dependent: gates 20 events after their fanin at lines {first} to {last}",
-                  f"dependent: bank conflicts and back-to-back dependents at lines {conflict_first} to {conflict_last}"]
+        case.gate(gate, fanins, rng.choice([TT_AND4, TT_OR4, TT_XOR4, TT_MUX]), some_sites())
+    case.phase("conflicts", first, case.index() - 1)
+    case.drain()
+    case.idle(40)
+
+    # Lists of two and three blocks a lane, split over the fanins in every order, from gates of the previous cycle in
+    # four banks. Each gate takes as many cycles as its fullest lane has blocks at the root.
+    case.cycle()
+    spans = {"middle": range(0x200, 0x20C), "below": range(0x100, 0x104), "above": range(0x300, 0x304),
+             "seven": range(0x180, 0x187)}
+    sources = {}
+    gate = 1200
+    for bank, (name, numbers) in enumerate(spans.items()):
+        faults = [number << 2 | lane for lane in range(LANES) for number in numbers]
+        parts = []
+        for start in range(0, len(faults), 8):
+            leaf(case, gate, faults[start:start + 8])
+            parts.append(gate)
+            gate += 1
+        while len(parts) > 4:
+            xor_gate(case, gate, parts[:4])
+            parts = parts[4:] + [gate]
+            gate += 1
+        sources[name] = 1300 + bank
+        xor_gate(case, sources[name], parts)
+    case.cycle()
+    case.drain()
+    case.idle(40)
+    pairs = [("middle", "below"), ("below", "middle"), ("middle", "above"), ("above", "middle"), ("middle", "seven")]
+    triples = [("seven", "below", "above"), ("below", "above", "middle")]
+    patterns = [(names, slots) for slots in ([0, 1, 2], [1, 2, 3], [0, 1, 3], [0, 2, 3]) for names in triples]
+    patterns += [(names, slots) for slots in ([0, 1], [2, 3], [0, 2], [1, 3], [0, 3], [1, 2]) for names in pairs]
+    first = case.index()
+    gate = 1400
+    for names, slots in patterns:
+        fanins = [0] * 4
+        used = 0
+        for slot, name in zip(slots, names):
+            fanins[slot] = sources[name]
+            used |= 1 << slot
+        for repeat in range(3):
+            sites = [site((0x205 + 0x40 * k) << 2 | k, 0, 0) for k in range(LANES)] if len(names) + repeat == 5 else []
+            result = case.gate(gate, fanins, TT_ZERO, sites, used=used)
+            check(2 <= case.gate_blocks[case.index() - 1] <= 3 and sum(result["merged"]) > 0, "two or three blocks")
+            gate += 1
+    case.phase("root_rate", first, case.index() - 1)
+    case.notes = [f"dependent: phase {name} at lines {first} to {last}" for name, first, last, *_ in case.phases]
     return case
 
 
@@ -783,15 +954,13 @@ def case_workload():
     case = Case("workload", 1010)
     rng = case.random
     case.fault = 0x4000
-    phases = []
 
     def phase(name, body):
         case.drain()
         case.idle(64)
         first = case.index()
-        merged = case.merged()
         body()
-        phases.append((name, first, case.index() - 1, case.merged() - merged))
+        case.phase(name, first, case.index() - 1)
 
     # setup: 256 constant sources
     rings = [list(range(256 * r, 256 * (r + 1))) for r in range(8)]
@@ -875,19 +1044,20 @@ def case_workload():
     detections = sum(1 for word in case.results if word & 3 == 1)
     check(detections >= 50, "observe phase has detection words")
 
-    case.phases = phases
     case.notes = [f"workload: phase {name} at lines {first} to {last}, {merged} merged entries"
-                  for name, first, last, merged in phases]
+                  for name, first, last, merged, *_ in case.phases]
     return case
 
 
 def write_phases(folder, name, phases):
     with open(os.path.join(folder, f"{name}.phases.txt"), "w") as handle:
-        handle.write(f"# Generated by {GENERATOR}. One line per phase: name, first and last event line of the phase\n")
-        handle.write(f"# in {name}.ev.hex (counted from 0), and the entries entering the lanes' mergers (fanin list\n")
-        handle.write("# entries and sites, summed over the four lanes).\n")
-        for phase, first, last, merged in phases:
-            handle.write(f"{phase} {first} {last} {merged}\n")
+        handle.write(f"# Generated by {GENERATOR}. One line per phase: name, first and last stimulus line\n")
+        handle.write(f"# of the phase in {name}.ev.hex (counted from 0), the entries entering the lanes' mergers\n")
+        handle.write("# (fanin list entries and sites, summed over the four lanes), those entries less the phase's\n")
+        handle.write("# first gate, and the cycles of the events after the first gate at the root rate (the blocks\n")
+        handle.write("# of a gate's fullest lane, at least one, and one for any other event).\n")
+        for phase in phases:
+            handle.write(" ".join(str(field) for field in phase) + "\n")
 
 
 CASES = [
@@ -895,13 +1065,21 @@ CASES = [
                                 "every configuration register"),
     ("random", case_random, "random levelized netlists with flops, faults and observe gates"),
     ("observe_detect", case_observe_detect, "L1 (1024 detections in lane 0 beside a 1024-entry list in lane 1), "
-                                            "O5, S5 (a detected fault whose bitmap word keeps losing)"),
+                                            "O5, S5 (a detected fault whose bitmap word keeps losing), two bitmap "
+                                            "words a bank in two blocks in a row in every lane, 13 detections held "
+                                            "ahead of a full beat"),
     ("backpressure", case_backpressure, "L2 (run with random res_ready)"),
-    ("cycles", case_cycles, "L4, S4 (late write-back across a cycle start), stale fanins two and three cycles back"),
-    ("heap_overflow", case_heap_overflow, "O1, overflow of short and long lists, recovery at the next cycle"),
-    ("reset_traffic", case_reset_traffic, "L3, L5, S2 (resets of 1, 3, 8 and 40 cycles in traffic)"),
-    ("campaigns", case_campaigns, "S1 (campaign clear without reset behind a long list, old gates read as X)"),
-    ("dependent", case_dependent, "B3 (dependent gate 20 events after its fanin), bank conflicts"),
+    ("cycles", case_cycles, "L4, S4 (late write-back across a cycle start), stale fanins two and three cycles back, "
+                            "age flags of every group of 32 gates"),
+    ("heap_overflow", case_heap_overflow, "O1, overflow of short and long lists, recovery at the next cycle, heap "
+                                          "writes beside reads of every copy near the end of a half"),
+    ("reset_traffic", case_reset_traffic, "L3, L5, S2 (resets of 1, 3, 8 and 40 cycles in traffic), the last gate "
+                                          "before a reset read after it"),
+    ("campaigns", case_campaigns, "S1 (campaign clear without reset behind a long list, old gates read as X), the "
+                                  "last gate before a clear read long after it"),
+    ("dependent", case_dependent, "B3 (dependent gate 20 events after its fanin), nearer dependents, bank "
+                                  "conflicts, lists of two and three blocks at the root rate, phases in "
+                                  "dependent.phases.txt"),
     ("workload", case_workload, "O2, O3, O4, B3 (sustained workload, phases in workload.phases.txt)"),
 ]
 
@@ -915,7 +1093,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
 
     lines = [
-        f"# Generated by {GENERATOR}, as is every NAME.ev.hex, NAME.res.hex and workload.phases.txt here.",
+        f"# Generated by {GENERATOR}, as is every NAME.ev.hex, NAME.res.hex and NAME.phases.txt here.",
         f"# Regenerate with: python3 {GENERATOR} tests/cases",
         "# One case a line: NAME, then what it covers.",
     ]
@@ -924,7 +1102,7 @@ def main():
             continue
         case = make()
         case.finish(folder)
-        if hasattr(case, "phases"):
+        if case.phases:
             write_phases(folder, case.name, case.phases)
         for note in getattr(case, "notes", []):
             lines.append(f"# {note}")

@@ -407,3 +407,68 @@ def test_vectors_match_model(name):
 
 def test_vectors_are_listed():
     assert len(case_names()) >= 10
+
+
+def read_phases(name):
+    phases = {}
+    with open(os.path.join(CASES, f"{name}.phases.txt")) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                phase, *fields = line.split()
+                phases[phase] = tuple(int(field) for field in fields)
+    return phases
+
+
+def nearest_fanin(items, at):
+    """Events between the gate on line at and the latest earlier event of any fanin it uses."""
+    word = items[at][1]
+    used = m.bits(word, 73, 4)
+    fanins = {m.bits(word, 13 + 11 * k, 11) for k in range(4) if (used >> k) & 1}
+    events = 0
+    for line in range(at - 1, -1, -1):
+        control, earlier = items[line]
+        if control == m.CTRL_RESET:
+            break
+        if control != m.CTRL_EVENT:
+            continue
+        events += 1
+        if earlier & 3 == m.EV_GATE and m.bits(earlier, 2, 11) in fanins:
+            return events
+    return None
+
+
+@pytest.mark.parametrize("name", ["workload", "dependent"])
+def test_phase_entries_match_vectors(name):
+    items = m.read_stimulus(os.path.join(CASES, f"{name}.ev.hex"))
+    tile = m.Tile()
+    merged = {}
+    blocks = {}
+    for line, (control, word) in enumerate(items):
+        if control == m.CTRL_EVENT:
+            before = [lane.merged for lane in tile.lanes]
+            tile.event(word)
+            counts = [lane.merged - count for lane, count in zip(tile.lanes, before)]
+            if word & 3 == m.EV_GATE:
+                merged[line] = sum(counts)
+            blocks[line] = max([1] + [-(-count // m.MERGE_WIDTH) for count in counts])
+        elif control == m.CTRL_RESET:
+            tile.reset()
+    for phase, (first, last, total, later, cycles) in read_phases(name).items():
+        lines = [line for line in sorted(merged) if first <= line <= last]
+        assert lines and items[last][0] == m.CTRL_EVENT, phase
+        assert total == sum(merged[line] for line in lines), phase
+        assert later == total - merged[lines[0]], phase
+        assert cycles == sum(blocks.get(line, 0) for line in range(lines[0] + 1, last + 1)), phase
+
+
+def test_dependent_distances():
+    items = m.read_stimulus(os.path.join(CASES, "dependent.ev.hex"))
+    phases = read_phases("dependent")
+    first, last = phases["clean"][:2]
+    for line in range(first, last + 1):
+        assert nearest_fanin(items, line) == 20, line
+    first, last = phases["near"][:2]
+    for line in range(first + 1, last + 1):
+        word = items[line][1]
+        assert 1 <= nearest_fanin(items, line) < 20, line
+        assert sorted(m.bits(word, 13 + 11 * k, 11) & 3 for k in range(4)) == [0, 1, 2, 3], line

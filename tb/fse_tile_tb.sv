@@ -83,13 +83,12 @@ module fse_tile_tb;
   int seed = 1;
   int gap_percent = 0;                             // chance of an ev_valid gap before an event
   int res_random = 0;
-  int stall_from = -1;                             // lines whose gates must see no interlock stall
-  int stall_to = -1;
   int watchdog_cycles = 2000;
   int trace = 0;                                   // print every transfer
   int max_cycles = 0;                              // 0: 20000 plus 10 a stimulus line
   realtime period_ns = 0.833;
   bit workload = 1'b0;
+  bit dependent = 1'b0;
 
   // FILES
   logic [263:0] stimulus [STIM_DEPTH];
@@ -565,9 +564,13 @@ module fse_tile_tb;
   int phase_first [PHASE_DEPTH];
   int phase_last [PHASE_DEPTH];
   longint phase_entries [PHASE_DEPTH];
+  longint phase_later_entries [PHASE_DEPTH];      // entries of every gate of the phase but the first
+  int phase_root_cycles [PHASE_DEPTH];             // cycles of the events after the first gate at the root rate
   int phase_count = 0;
+  bit phases_read = 1'b0;
 
-  // lines of name, first line, last line and merged entries; lines starting with # are comments
+  // lines of name, first line, last line, merged entries, those of every gate but the first and the
+  // root-rate cycles; lines starting with # are comments
   task automatic read_phases();
     int file;
     string text;
@@ -575,18 +578,27 @@ module fse_tile_tb;
     int first;
     int last;
     longint entries;
+    longint later;
+    int root;
 
+    if (phases_read) begin
+      return;
+    end
+    phases_read = 1'b1;
     file = $fopen({cases_dir, "/", case_name, ".phases.txt"}, "r");
     if (file == 0) begin
       fault($sformatf("no phase file %s/%s.phases.txt", cases_dir, case_name));
       return;
     end
     while ($fgets(text, file) > 0 && phase_count < PHASE_DEPTH) begin
-      if (text.len() > 0 && text[0] != "#" && $sscanf(text, "%s %d %d %d", name, first, last, entries) == 4) begin
+      if (text.len() > 0 && text[0] != "#"
+          && $sscanf(text, "%s %d %d %d %d %d", name, first, last, entries, later, root) == 6) begin
         phase_name[phase_count] = name;
         phase_first[phase_count] = first;
         phase_last[phase_count] = last;
         phase_entries[phase_count] = entries;
+        phase_later_entries[phase_count] = later;
+        phase_root_cycles[phase_count] = root;
         phase_count++;
       end
     end
@@ -631,31 +643,44 @@ module fse_tile_tb;
     return worst;
   endfunction
 
-  // Span of a phase in cycles, from its first event taken to its last result taken, less the
-  // pipeline fill. The fill is the shortest gate latency of the run: a design that takes an event
-  // every cycle and returns each result after that latency then scores exactly its rate.
-  function automatic int phase_cycles(input int p);
-    int first_edge;
-    int last_edge;
+  // STEADY-STATE WINDOW
+  // A rate is taken at the east port between the first and the last result of the phase, and counts
+  // only what follows the first result's event: the events after it (a cycle start takes one west
+  // slot like a gate) or the merged entries of the gates after it. Latency and pipeline fill fall
+  // outside the window, so a tile that takes one event a cycle at a constant latency scores exactly 1000.
+  int window_cycles;
+  int window_events;
 
-    first_edge = -1;
-    last_edge = -1;
+  function automatic bit phase_window(input int p);
+    int first_line;
+    int last_line;
+
+    first_line = -1;
+    last_line = -1;
+    window_cycles = 0;
+    window_events = 0;
     for (int i = phase_first[p]; i <= phase_last[p]; i++) begin
-      if (stimulus[i][263:256] == CTRL_EVENT) begin
-        if (first_edge < 0) begin
-          first_edge = accept_edge[i];
+      if (stimulus[i][263:256] == CTRL_EVENT && stimulus[i][1:0] inside {EVENT_GATE, EVENT_CONFIG_READ}) begin
+        if (result_edge[i] < 0) begin
+          return 1'b0;
         end
-        if (result_edge[i] > last_edge) begin
-          last_edge = result_edge[i];
+        if (first_line < 0) begin
+          first_line = i;
         end
+        last_line = i;
       end
     end
-    if (first_edge < 0 || last_edge < 0) begin
-      return 0;
+    if (first_line < 0 || last_line == first_line) begin
+      return 1'b0;
     end
-    $display("phase %s: lines %0d to %0d, first taken at edge %0d, last result at edge %0d, fill %0d cycles",
-             phase_name[p], phase_first[p], phase_last[p], first_edge, last_edge, latency_min);
-    return last_edge - first_edge + 1 - latency_min;
+    window_cycles = result_edge[last_line] - result_edge[first_line];
+    window_events = count_events(first_line + 1, last_line);
+    $display("phase %s: lines %0d to %0d, results from edge %0d (line %0d) to %0d (line %0d)",
+             phase_name[p], phase_first[p], phase_last[p], result_edge[first_line], first_line,
+             result_edge[last_line], last_line);
+    $display("phase %s: %0d events in %0d cycles, %0d cycles at the root rate",
+             phase_name[p], window_events, window_cycles, phase_root_cycles[p]);
+    return window_cycles > 0;
   endfunction
 
   task automatic report_figure(input string name, input int value, input int target, input bit at_most);
@@ -667,29 +692,24 @@ module fse_tile_tb;
 
   // A missed figure is printed as MISS and does not fail the run, because the sign-off goals judge
   // the figures and the run judges function. A phase that cannot be measured fails the run.
-  // The gate rate counts every event word of the phase, because its few cycle starts take a west
-  // slot each like a gate does. Counting gates alone would cap a tile that takes a word every
-  // cycle below 1000.
   task automatic workload_figures();
     int p;
-    int cycles;
 
     read_phases();
 
     p = find_phase("short_lists");
-    cycles = (p < 0) ? 0 : phase_cycles(p);
-    if (cycles <= 0) begin
+    if (p < 0 || !phase_window(p)) begin
       fault("the short-list phase is missing or has no result");
     end else begin
-      report_figure("gates_per_kcycle", count_events(phase_first[p], phase_last[p]) * 1000 / cycles, TARGET_GATES, 1'b0);
+      report_figure("gates_per_kcycle", window_events * 1000 / window_cycles, TARGET_GATES, 1'b0);
     end
 
     p = find_phase("long_lists");
-    cycles = (p < 0) ? 0 : phase_cycles(p);
-    if (cycles <= 0) begin
+    if (p < 0 || !phase_window(p)) begin
       fault("the long-list phase is missing or has no result");
     end else begin
-      report_figure("merged_per_kcycle", int'(phase_entries[p] * 1000 / longint'(cycles)), TARGET_MERGED, 1'b0);
+      report_figure("merged_per_kcycle", int'(phase_later_entries[p] * 1000 / longint'(window_cycles)),
+                    TARGET_MERGED, 1'b0);
     end
 
     p = find_phase("latency");
@@ -701,11 +721,10 @@ module fse_tile_tb;
 
     // observe gates share the east port with their detection words
     p = find_phase("observe");
-    cycles = (p < 0) ? 0 : phase_cycles(p);
-    if (cycles <= 0) begin
+    if (p < 0 || !phase_window(p)) begin
       fault("the observe phase is missing or has no result");
     end else begin
-      $display("observe phase: %0d events per 1000 cycles", count_events(phase_first[p], phase_last[p]) * 1000 / cycles);
+      $display("observe phase: %0d events per 1000 cycles", window_events * 1000 / window_cycles);
     end
   endtask
 
@@ -733,7 +752,7 @@ module fse_tile_tb;
   // A gate taken 20 cycles or more after every fanin it reads must not wait at the interlock. The
   // pipeline keeps a delay that an earlier gate picked up, so a gate counts as held only when its
   // latency exceeds both the uncontended figure and the latency of the gate before it.
-  task automatic check_dependents();
+  task automatic check_clean(input int p);
     int previous;
     int latency;
     int measured;
@@ -744,14 +763,14 @@ module fse_tile_tb;
     measured = 0;
     near = 0;
     held = 0;
-    for (int i = 0; i <= stall_to; i++) begin
+    for (int i = 0; i <= phase_last[p]; i++) begin
       if (stimulus[i][263:256] != CTRL_EVENT || stimulus[i][1:0] != EVENT_GATE || result_edge[i] < 0) begin
         continue;
       end
       latency = result_edge[i] - accept_edge[i];
-      if (i >= stall_from && fanin_distance(i) < DEPENDENT_DISTANCE) begin
+      if (i >= phase_first[p] && fanin_distance(i) < DEPENDENT_DISTANCE) begin
         near++;
-      end else if (i >= stall_from) begin
+      end else if (i >= phase_first[p]) begin
         measured++;
         if (latency > latency_min && latency > previous) begin
           held++;
@@ -762,9 +781,59 @@ module fse_tile_tb;
       previous = latency;
     end
     $display("dependent gates of lines %0d to %0d: %0d measured, %0d held, %0d less than %0d cycles after a fanin",
-             stall_from, stall_to, measured, held, near, DEPENDENT_DISTANCE);
-    if (measured == 0) begin
-      fault("no dependent gate to measure");
+             phase_first[p], phase_last[p], measured, held, near, DEPENDENT_DISTANCE);
+    if (measured == 0 || near != 0) begin
+      fault($sformatf("phase %s must hold only gates taken %0d cycles or more after their fanins",
+                      phase_name[p], DEPENDENT_DISTANCE));
+    end
+  endtask
+
+  // Gates that read a fanin taken fewer than 20 cycles before must wait for its directory write, so
+  // their results leave the east port slower than one a cycle.
+  task automatic check_near(input int p);
+    if (!phase_window(p)) begin
+      fault($sformatf("phase %s has no result", phase_name[p]));
+    end else begin
+      $display("phase %s: %0d interlock cycles", phase_name[p], window_cycles - window_events);
+      if (window_cycles <= window_events) begin
+        fault($sformatf("phase %s: dependent gates less than %0d cycles apart cost no interlock cycles",
+                        phase_name[p], DEPENDENT_DISTANCE));
+      end
+    end
+  endtask
+
+  // Every lane's tree delivers a gate's positions in as many cycles as they fill blocks, with no cycle
+  // lost between gates, so a phase whose gates meet the other full-rate conditions keeps that rate.
+  task automatic check_root_rate(input int p);
+    if (!phase_window(p)) begin
+      fault($sformatf("phase %s has no result", phase_name[p]));
+    end else if (window_cycles > phase_root_cycles[p]) begin
+      fault($sformatf("phase %s: results took %0d cycles, %0d more than the root rate allows",
+                      phase_name[p], window_cycles, window_cycles - phase_root_cycles[p]));
+    end
+  endtask
+
+  task automatic dependent_checks();
+    int p;
+
+    read_phases();
+    p = find_phase("clean");
+    if (p < 0) begin
+      fault("the dependent case has no phase of gates 20 events after their fanins");
+    end else begin
+      check_clean(p);
+    end
+    p = find_phase("near");
+    if (p < 0) begin
+      fault("the dependent case has no phase of gates less than 20 events after their fanins");
+    end else begin
+      check_near(p);
+    end
+    p = find_phase("root_rate");
+    if (p < 0) begin
+      fault("the dependent case has no phase of lists of several blocks");
+    end else begin
+      check_root_rate(p);
     end
   endtask
 
@@ -793,13 +862,12 @@ module fse_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ev_gaps=%d", gap_percent));
     void'($value$plusargs("res_random=%d", res_random));
-    void'($value$plusargs("stall_from=%d", stall_from));
-    void'($value$plusargs("stall_to=%d", stall_to));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("trace=%d", trace));
     void'($urandom(seed));
     workload = (test_name == "workload" || case_name == "workload");
+    dependent = (test_name == "dependent" || case_name == "dependent");
 
     for (int i = 0; i < STIM_DEPTH; i++) begin
       accept_edge[i] = -1;
@@ -892,8 +960,8 @@ module fse_tile_tb;
       fault($sformatf("detection words of gate %0d with no gate result", detect_gate));
     end
 
-    if (stall_from >= 0) begin
-      check_dependents();
+    if (dependent) begin
+      dependent_checks();
     end
 
     if (workload) begin
