@@ -30,12 +30,13 @@ source flow/scripts/macros_$level.tcl
 
 # PINS
 # The supply straps run out to the die edge, and a pin beside one breaks the end-of-line rules on
-# its layer, so the pins keep clear of every strap pair (first strap at offset, pair wide).
-proc strap_exclusions {edges offset pitch pair length} {
+# its layer, so the pins keep clear of every strap pair (first strap at offset, pair wide) by a
+# margin that grows with the straps' width.
+proc strap_exclusions {edges offset pitch pair length margin} {
   set exclusions {}
   for {set at $offset} {$at < $length} {set at [expr {$at + $pitch}]} {
     foreach edge $edges {
-      lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $at - 0.2)}] [expr {$at + $pair + 0.2}]]
+      lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $at - $margin)}] [expr {$at + $pair + $margin}]]
     }
   }
   return $exclusions

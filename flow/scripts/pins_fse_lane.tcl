@@ -16,4 +16,4 @@ set_io_pin_constraint -region bottom:$west_end-$middle -pin_names [get_ports {rs
 set_io_pin_constraint -region bottom:$middle-$writeback_end -pin_names [get_ports {rsp_ready rsp_valid rsp_loc*}]
 set_io_pin_constraint -region bottom:$writeback_end-$width -pin_names [get_ports {rsp_gate* rsp_good* rsp_observe rsp_stale rsp_status* rsp_overflow rsp_det_*}]
 # M5 straps of pdn_block.tcl
-place_pins -hor_layers M4 -ver_layers $pin_layers {*}[strap_exclusions bottom 0.3 5.4 0.312 $width]
+place_pins -hor_layers M4 -ver_layers $pin_layers {*}[strap_exclusions bottom 0.3 5.4 0.312 $width 0.2]

@@ -35,5 +35,5 @@ foreach port [concat {*}[dict values $lane_scan]] {
 }
 set_io_pin_constraint -region bottom:$front_x-$front_end -pin_names $other_scan
 # M6 straps of pdn_top.tcl on the west and east edges, M5 straps on the south edge
-place_pins -hor_layers $pin_layers -ver_layers {M5 M7} {*}[strap_exclusions {left right} 0.513 5.4 0.672 $die_height] \
-  {*}[strap_exclusions bottom 0.3 5.4 0.312 $die_width]
+place_pins -hor_layers $pin_layers -ver_layers {M5 M7} {*}[strap_exclusions {left right} 0.513 5.4 0.672 $die_height 0.4] \
+  {*}[strap_exclusions bottom 0.3 5.4 0.312 $die_width 0.2]
