@@ -6,8 +6,9 @@ RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
 BLACKBOXES_fse_tile := fse_lane fse_front
 MEASURE = /usr/bin/time -f "%e s %M kB" -a -o $(BUILD)/$*/runtime.txt
 
-.PHONY: synth floorplan power scan global stitch place
+.PHONY: synth floorplan power scan global stitch place cts groute route final views
 .SECONDARY:
+.SECONDEXPANSION:
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -16,6 +17,11 @@ scan: $(addprefix scan-,$(LEVELS))
 global: $(addprefix global-,$(LEVELS))
 stitch: $(addprefix stitch-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+groute: $(addprefix groute-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+views: $(addprefix views-,fse_lane fse_front)
 
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
@@ -24,6 +30,12 @@ scan-%: $(BUILD)/%/3_scan.odb ;
 global-%: $(BUILD)/%/4_global.odb ;
 stitch-%: $(BUILD)/%/5_stitch.odb ;
 place-%: $(BUILD)/%/placed.odb $(BUILD)/%/placed.png $(BUILD)/%/check.txt ;
+cts-%: $(BUILD)/%/cts.odb ;
+groute-%: $(BUILD)/%/groute.odb ;
+route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/eco.odb ;
+final-%: $(BUILD)/%/final.odb ;
+views-%: $(BUILD)/views/%.lef $(foreach corner,$(CORNERS),$(BUILD)/views/%_$(corner).lib) ;
 
 # SYNTHESIS
 $(BUILD)/%/synth.v: $(RTL) flow/sdc/%.sdc tools/synth.tcl tools/tools.mk
@@ -35,7 +47,7 @@ $(BUILD)/%/synth.v: $(RTL) flow/sdc/%.sdc tools/synth.tcl tools/tools.mk
 # LAYOUT
 # Each stage reads the database of the stage before and writes its own, so make restarts a level
 # from the first stage whose script, settings or inputs changed.
-STAGE_INPUTS = flow/scripts/open.tcl flow/config/%.tcl flow/sdc/%.sdc tools/tools.mk
+STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/reports.tcl flow/config/%.tcl flow/sdc/%.sdc tools/tools.mk
 stage = @echo "$(1) $*" >> $(BUILD)/$*/runtime.txt; \
   LEVEL=$* BUILD_DIR=$(BUILD)/$* $(MEASURE) $(PNR_CMD) flow/scripts/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 \
   || (tail -30 $(BUILD)/$*/$(1).log; exit 1)
@@ -58,6 +70,22 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_global.odb flow/scripts/scan_stitch.tcl $(
 $(BUILD)/%/placed.odb: $(BUILD)/%/5_stitch.odb flow/scripts/detail_place.tcl $(STAGE_INPUTS)
 	$(call stage,detail_place)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/scripts/cts.tcl $(STAGE_INPUTS)
+	$(call stage,cts)
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb flow/scripts/grt.tcl $(STAGE_INPUTS)
+	$(call stage,grt)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/groute.odb flow/scripts/drt.tcl $(STAGE_INPUTS)
+	$(call stage,drt)
+
+# The ECO works on the routed database in place of the route stage's, when its paths call for one.
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/scripts/eco.tcl $(STAGE_INPUTS)
+	$(call stage,eco)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$(wildcard $$(@D)/eco.odb) flow/scripts/final.tcl $(STAGE_INPUTS)
+	$(call stage,final)
+
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/scripts/image.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(IMAGE_CMD) flow/scripts/image.tcl > $(BUILD)/$*/image.log 2>&1
 
@@ -65,8 +93,12 @@ $(BUILD)/%/check.txt: $(BUILD)/%/placed.odb flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py $* $(BUILD)/$*/placed.def > $@.tmp && mv $@.tmp $@ || (cat $@.tmp; exit 1)
 
 # PARTITION VIEWS FOR THE TOP
-# The top is floorplanned against each partition's abstract from its power grid, and timed against
-# the partition's model from placement.
+# The abstract blocks every used layer over the whole partition, so it is the same from the power
+# grid on. The top is placed against each partition's model from placement, and its clock tree
+# and everything after it against the routed partition's views, one session a corner (from its
+# global route while it is not routed).
+CORNERS := slow typical fast
+
 $(BUILD)/views/%.lef: $(BUILD)/%/2_power.odb flow/scripts/abstract.tcl $(STAGE_INPUTS)
 	@mkdir -p $(@D)
 	$(call stage,abstract)
@@ -75,7 +107,18 @@ $(BUILD)/views/%.lib: $(BUILD)/%/placed.odb flow/scripts/timing_model.tcl $(STAG
 	@mkdir -p $(@D)
 	$(call stage,timing_model)
 
+define view_rule
+$$(BUILD)/views/%_$(1).lib: $$$$(firstword $$$$(wildcard $$$$(BUILD)/$$$$*/final.odb) $$$$(BUILD)/$$$$*/groute.odb) flow/scripts/views.tcl $$(STAGE_INPUTS)
+	@mkdir -p $$(@D)
+	@echo "views $(1) $$*" >> $$(BUILD)/$$*/runtime.txt
+	VIEW_CORNER=$(1) LEVEL=$$* BUILD_DIR=$$(BUILD)/$$* $$(MEASURE) $$(PNR_CMD) flow/scripts/views.tcl > $$(BUILD)/$$*/views_$(1).log 2>&1 \
+	  || (tail -30 $$(BUILD)/$$*/views_$(1).log; exit 1)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call view_rule,$(corner))))
+
 $(BUILD)/fse_tile/1_floorplan.odb: $(BUILD)/views/fse_lane.lef $(BUILD)/views/fse_front.lef
 $(BUILD)/fse_tile/4_global.odb: $(BUILD)/views/fse_lane.lib $(BUILD)/views/fse_front.lib
+$(BUILD)/fse_tile/cts.odb: $(foreach corner,slow fast,$(BUILD)/views/fse_lane_$(corner).lib $(BUILD)/views/fse_front_$(corner).lib)
+$(BUILD)/fse_tile/final.odb: $(BUILD)/fse_lane/final.odb $(BUILD)/fse_front/final.odb
 include tools/checks.mk
 include ci.mk

@@ -1,0 +1,56 @@
+# The ECO's database stands in for the route's once it is newer.
+set input route.odb
+if {[file exists $::env(BUILD_DIR)/eco.odb] && [file mtime $::env(BUILD_DIR)/eco.odb] >= [file mtime $::env(BUILD_DIR)/route.odb]} {
+  set input eco.odb
+}
+set corners {slow fast}
+source flow/scripts/open.tcl
+source flow/scripts/reports.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# FILL
+# Each threshold flavour has its own fillers, which keep its implant continuous along the row.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# The router's checker runs once more on the filled rows.
+detailed_route -check_only -output_drc $build/final_drc.rpt
+set channel [open $build/final_drc.rpt]
+set drc [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+
+# OUTPUTS
+# The database and DEF go out before extraction, which drops the router's patches. The database
+# takes its name once the GDS is written, so that make sees a finished stage only. The netlist
+# leaves out taps and fill.
+write_db $build/final.part.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+# REPORTS ON EXTRACTED WIRES
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics
+write_spef $build/final.spef
+read_spef $build/final.spef
+stage_reports final [dict create drc $drc]
+
+# GDS
+# The cells' layouts are the kit's, and the partitions' their own final GDS. The macros have no
+# layout in the kit.
+set cells [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds]
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    lappend cells [file join [file dirname $build] $partition final.gds]
+  }
+}
+write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cells -allow_empty {fake.*} $build/final.gds
+file rename -force $build/final.part.odb $build/final.odb
