@@ -6,9 +6,12 @@ set partitions {fse_lane fse_front}
 set spine 50.0                       ;# west-east channel between the north and south lanes
 set channel 12.0                     ;# any other channel between partitions
 set edge_margin 1.5                  ;# north and south of the lane rows
-set min_strip 10.0                   ;# least width of the west and east strips of top logic
-set west_units {u_rx.* u_cfg.* u_reset.*}
-set east_units {g_east* u_tokens.* u_reads.* u_assembly.* u_output.*}
+set min_strip 16.0                   ;# least width of the west and east strips of top logic
+set band_reach 40.0                  ;# the west units' share of the bands, from the front end's west edge
+# The reset control's pin register and stretch counter stand west, its east register with the east
+# units, and its stations and partition registers go free between.
+set west_units {u_rx.* u_cfg.* u_reset.pin_q* u_reset.stretch_count* u_reset.west_rst_n*}
+set east_units {g_east* u_tokens.* u_reads.* u_assembly.* u_output.* u_reset.east_rst_n*}
 set macro_halo 1.0
 set pin_layers {M4 M6}
 

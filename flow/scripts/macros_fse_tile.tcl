@@ -95,14 +95,14 @@ foreach unit {west east} {
 }
 
 # OUTLINE
-# The height is the two lane rows, the spine and a margin at each edge. The west units fill the
-# bands above and below the front end first and take a strip along the west edge for the rest; the
-# east units take a strip along the east edge. Both are sized at the level's utilization.
+# The height is the two lane rows, the spine and a margin at each edge. The west units take a
+# strip along the west edge and the west ends of the bands above and below the front end, the east
+# units a strip along the east edge, both sized at the level's utilization.
 set die_height [expr {2 * $edge_margin + 2 * $lane_height + $spine}]
 if {$die_height < $front_height + 2 * $channel} {
   error "the front end is taller than the lane rows and the spine"
 }
-set bands_area [expr {$front_width * ($die_height - $front_height - 2 * $macro_halo)}]
+set bands_area [expr {min($front_width, $band_reach) * ($die_height - $front_height - 2 * $macro_halo)}]
 set west_need [expr {[dict get $unit_area west] * 100.0 / $utilization}]
 set east_need [expr {[dict get $unit_area east] * 100.0 / $utilization}]
 set west_width [expr {max($min_strip, ($west_need - $bands_area) / $die_height)}]
@@ -143,7 +143,9 @@ foreach region [list \
 }
 
 # FENCES
-# The fences hold the units during global placement only (see detail_place.tcl).
+# The fences hold the units during global placement only (see detail_place.tcl). The observe
+# lookup converges on the front end's in_observe pin at the middle of its west edge, so the bands
+# take only their west ends: spread over the whole bands, the table missed timing by 131 ps.
 proc fence {name boxes cells} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
@@ -161,11 +163,12 @@ set front_left [expr {[$front_box xMin] / double($dbu)}]
 set front_right [expr {[$front_box xMax] / double($dbu)}]
 set front_bottom [expr {[$front_box yMin] / double($dbu) - $macro_halo}]
 set front_top [expr {[$front_box yMax] / double($dbu) + $macro_halo}]
+set band_end [expr {min($front_right, $front_left + $band_reach)}]
 fence west [list \
     [list 0 0 $front_left $die_height] \
-    [list $front_left 0 $front_right $front_bottom] \
-    [list $front_left $front_top $front_right $die_height]] [dict get $unit_cells west]
+    [list $front_left 0 $band_end $front_bottom] \
+    [list $front_left $front_top $band_end $die_height]] [dict get $unit_cells west]
 fence east [list [list $lane_end 0 $die_width $die_height]] [dict get $unit_cells east]
 puts [format "west fence %.1f um2 for %.1f um2 of cells, east fence %.1f um2 for %.1f um2" \
-    [expr {$front_left * $die_height + ($front_right - $front_left) * ($die_height - $front_top + $front_bottom)}] \
+    [expr {$front_left * $die_height + ($band_end - $front_left) * ($die_height - $front_top + $front_bottom)}] \
     [dict get $unit_area west] [expr {($die_width - $lane_end) * $die_height}] [dict get $unit_area east]]
