@@ -14,7 +14,10 @@ foreach region [$block getRegions] {
 }
 
 # REPAIR
+# Every port that switches gets a buffer of its own, so that a partition's outputs drive the top's
+# long wires from a buffer rather than from a flop, and its inputs load the top's wire with one pin.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup
 
