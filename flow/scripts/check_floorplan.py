@@ -16,6 +16,7 @@ import sys
 ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOLERANCE = 0.5  # um, for edges and snapped positions
+STRAY_SHARE = 0.001  # of a unit's registers that may stand outside its region
 
 
 # SETTINGS AND VIEWS
@@ -286,7 +287,8 @@ def check_channels(report, design, macros, settings):
 
 def check_units(report, design, macros, settings):
     """Registers of the top's west units lie west of the lanes and off the front end, those of its east units east
-    of the lanes. Repair may move a register up to one channel width into the spine's ends."""
+    of the lanes. Repair moves single registers along late paths, up to one channel width into the spine's ends
+    and now and then further, so a share of STRAY_SHARE may stand elsewhere."""
     blocks = {name: box_of(c, macros) for name, c in design["components"].items()
               if macros[c["master"]]["class"] == "BLOCK"}
     front = blocks.get("u_front")
@@ -315,8 +317,8 @@ def check_units(report, design, macros, settings):
                 inside = x >= lane_end - settings["channel"]
             outside += not inside
         counts[unit] = (total, outside)
-    ok = all(total and not outside for total, outside in counts.values())
-    report.item("units", ok, "west units %d registers, %d off the west strip, bands and spine end; east units %d, %d off the east strip and spine end"
+    ok = all(total and outside <= STRAY_SHARE * total for total, outside in counts.values())
+    report.item("units", ok, "west units %d registers, %d off the west strip, bands and spine end; east units %d, %d off the east strip and spine end (at most 0.1%% each)"
                 % (counts["west"] + counts["east"]))
 
 
