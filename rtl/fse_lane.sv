@@ -59,6 +59,15 @@ module fse_lane
     reset_n <= rst_n;
   end
 
+  // LANE NUMBER
+  // The lane number is tied at the top, but every partition port is registered inside, so the site
+  // filter sees a flop and not the top's tie net.
+  logic [1:0] lane_number;
+
+  always_ff @(posedge clk) begin
+    lane_number <= lane_id;
+  end
+
   // COMMAND QUEUE
   logic                       init_done;
   logic                       head_valid;
@@ -215,7 +224,7 @@ module fse_lane
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .lane_id     (lane_id),
+    .lane_id     (lane_number),
     .start       (gate_start),
     .site_valid  (head_site_valid),
     .sites       (head_sites),
