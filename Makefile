@@ -119,6 +119,6 @@ $(foreach corner,$(CORNERS),$(eval $(call view_rule,$(corner))))
 $(BUILD)/fse_tile/1_floorplan.odb: $(BUILD)/views/fse_lane.lef $(BUILD)/views/fse_front.lef
 $(BUILD)/fse_tile/4_global.odb: $(BUILD)/views/fse_lane.lib $(BUILD)/views/fse_front.lib
 $(BUILD)/fse_tile/cts.odb: $(foreach corner,slow fast,$(BUILD)/views/fse_lane_$(corner).lib $(BUILD)/views/fse_front_$(corner).lib)
-$(BUILD)/fse_tile/final.odb: $(BUILD)/fse_lane/final.odb $(BUILD)/fse_front/final.odb
+$(BUILD)/fse_tile/final.odb: $$(wildcard $(BUILD)/fse_lane/final.gds $(BUILD)/fse_front/final.gds)
 include tools/checks.mk
 include ci.mk

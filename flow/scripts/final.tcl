@@ -45,12 +45,23 @@ stage_reports final [dict create drc $drc]
 
 # GDS
 # The cells' layouts are the kit's, and the partitions' their own final GDS. The macros have no
-# layout in the kit.
+# layout in the kit. A top whose partitions are not all routed gets no GDS.
 set cells [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds]
+set missing {}
 if {[info exists partitions]} {
   foreach partition $partitions {
-    lappend cells [file join [file dirname $build] $partition final.gds]
+    set gds [file join [file dirname $build] $partition final.gds]
+    if {[file exists $gds]} {
+      lappend cells $gds
+    } else {
+      lappend missing $partition
+    }
   }
 }
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cells -allow_empty {fake.*} $build/final.gds
+if {[llength $missing]} {
+  file delete -force $build/final.gds
+  puts "no GDS written: [join $missing {, }] not routed"
+} else {
+  write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cells -allow_empty {fake.*} $build/final.gds
+}
 file rename -force $build/final.part.odb $build/final.odb

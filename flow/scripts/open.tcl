@@ -51,6 +51,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS AND WIRES
+# From the clock tree on, the SDC propagates the clock and counts port budgets from the tree.
+if {$input in {cts.odb groute.odb route.odb eco.odb final.odb}} {
+  set ::clock_tree_built 1
+}
 if {![info exists sdc]} {
   set sdc flow/sdc/$level.sdc
 }
