@@ -603,6 +603,24 @@ module fse_lane_tb;
     else ready_low_cycles++;
   end
 
+  // COVERAGE
+  // Counts of the lane's rarer internal events, printed at the end so that a run shows what it exercised.
+  int cover_bitmap_stall = 0;
+  int cover_output_stall = 0;
+  int cover_pending_hit = 0;
+  int cover_spare_write = 0;
+  int cover_straddle = 0;
+  int cover_two_beats = 0;
+
+  always @(posedge clk) begin
+    if (dut.head_block_valid && !dut.head_marked) cover_bitmap_stall++;
+    if (dut.head_block_valid && dut.head_marked && !dut.head_block_pop) cover_output_stall++;
+    if (dut.u_detect.pend_hit1 != 0 || dut.u_detect.pend_hit2 != 0) cover_pending_hit++;
+    if (dut.u_compact.second_write) cover_spare_write++;
+    if (dut.u_join.advance && dut.u_join.same[MW-1]) cover_straddle++;
+    if (rsp_det_valid && !rsp_det_last) cover_two_beats++;
+  end
+
   // SEQUENCING
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk);
@@ -746,6 +764,51 @@ module fse_lane_tb;
     end_test();
   endtask
 
+  task automatic test_merge_rate();
+    logic [LOC_BITS-1:0] level [$];
+    logic [LOC_BITS-1:0] next_level [$];
+    int merged_before;
+    int gates;
+    begin_test("merge rate with long lists");
+    issue_clear();
+    for (int i = 0; i < 32; i++) begin
+      int numbers [$];
+      numbers.delete();
+      for (int j = 0; j < 8; j++) numbers.push_back(i * 8 + j);
+      issue_site_list(numbers, V0);
+      level.push_back(last_loc());
+    end
+    for (int depth = 0; depth < 2; depth++) begin
+      next_level.delete();
+      for (int i = 0; i + 3 < level.size(); i += 4) begin
+        command_t c;
+        c = gate_command(next_gate(), 16'h6996, V0, 0);
+        for (int k = 0; k < 4; k++) c.loc[k*LOC_BITS +: LOC_BITS] = level[i+k];
+        depend_on_all();
+        issue(c);
+        next_level.push_back(last_loc());
+      end
+      level = next_level;
+    end
+    drain();
+    // two lists of about 128 entries each, merged again and again
+    merged_before = merged_entries;
+    gates = 60;
+    for (int i = 0; i < gates; i++) begin
+      command_t c;
+      c = gate_command(next_gate(), 16'h6666, V0, 0);
+      c.loc[0 +: LOC_BITS] = level[0];
+      c.loc[LOC_BITS +: LOC_BITS] = level[1];
+      issue(c);
+    end
+    first_response_cycle = -1;
+    drain();
+    // the responses span all gates but the first
+    $display("FIGURE lane_merged_per_kcycle %0d", (merged_entries - merged_before) * (gates - 1) / gates * 1000
+                                                  / (last_response_cycle - first_response_cycle));
+    end_test();
+  endtask
+
   task automatic test_packing();
     int numbers [$];
     int overflow_at;
@@ -875,6 +938,36 @@ module fse_lane_tb;
     end_test();
   endtask
 
+  // A detection must be seen by a gate right behind it, whether it waits in the drop stage, the write register, the
+  // pending register or the last-write register, or has reached the bitmap. Each gap of unrelated gates moves the
+  // second word of the observe gate to the next of those places.
+  task automatic test_forwarding();
+    int numbers [$];
+    int low;
+    int high;
+    begin_test("detections seen by the next gates through every forwarding path");
+    issue_clear();
+    drain();
+    for (int gap = 0; gap < 7; gap++) begin
+      low = 1 << 8 | gap << 3 | 2;                   // bank 2, word 1
+      high = 5 << 8 | gap << 3 | 2;                  // bank 2, word 5
+      numbers = '{low, high};
+      issue_site_list(numbers, V0, 1);
+      for (int i = 0; i < gap; i++) begin
+        numbers = '{i << 2};
+        issue_site_list(numbers, V1);
+      end
+      numbers = '{high};
+      issue_site_list(numbers, V0);
+      if (expect_queue[expect_queue.size()-1].loc[21:11] != 0) fail("model kept the pending word's fault");
+      numbers = '{low};
+      issue_site_list(numbers, V0);
+      if (expect_queue[expect_queue.size()-1].loc[21:11] != 0) fail("model kept the written word's fault");
+      drain();
+    end
+    end_test();
+  endtask
+
   task automatic test_detections();
     begin_test("observe gates, detections and back-pressure");
     issue_clear();
@@ -944,10 +1037,12 @@ module fse_lane_tb;
     test_latency();
     test_short_lists();
     test_throughput();
+    test_merge_rate();
     test_packing();
     test_long_lists();
     test_cycles();
     test_two_detections();
+    test_forwarding();
     test_detections();
     test_clear();
     test_random(2000, 20);
@@ -955,6 +1050,9 @@ module fse_lane_tb;
     test_random(3000, 0);
 
     $display("%0d responses checked", responses);
+    $display("COVER bitmap_stall_cycles %0d output_stall_cycles %0d pending_merges %0d spare_writes %0d",
+             cover_bitmap_stall, cover_output_stall, cover_pending_hit, cover_spare_write);
+    $display("COVER straddling_faults %0d gates_with_several_beats %0d", cover_straddle, cover_two_beats);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
