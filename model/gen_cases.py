@@ -598,21 +598,20 @@ def case_cycles():
     case.read(REG_STATUS)
     case.read(REG_SIM_CYCLE)
 
-    # in every group of 32 gates, a neighbour issued in the next cycle leaves a gate's age alone
-    groups = range(GATES // 32)
+    # Every gate but one of each group of 32 is written, the remaining one is written in the next cycle, and a
+    # cycle later the others must read as stale. Their one-entry lists show any that reads as current.
+    neighbours = [32 * group + group % 32 for group in range(GATES // 32)]
+    targets = [gate for gate in range(GATES) if gate not in neighbours]
     case.cycle()
-    constants()
-    for group in groups:
-        case.gate(32 * group + 24, (one,), TT_COPY0, [site(0x7000 + group, 0, 0)])
+    for gate in targets:
+        case.gate(gate, truth=TT_ZERO, sites=[site(0x8000 + gate, 0, 1)])
     case.cycle()
-    constants()
-    for group in groups:
-        case.gate(32 * group + 25, (zero,), TT_COPY0)
+    for gate in neighbours:
+        case.gate(gate, truth=TT_ONE)
     case.cycle()
-    constants()
-    for group in groups:
-        result = case.gate(32 * group + 26, (32 * group + 24,), TT_COPY0)
-        check(result["stale"] and result["good"] == 1, "two cycles back beside a newer neighbour")
+    for number, start in enumerate(range(0, len(targets), 4)):
+        result = case.gate(neighbours[number % len(neighbours)], targets[start:start + 4], TT_OR4)
+        check(result["stale"] and sum(lane["length"] for lane in result["lanes"]) == 0, "stale beside a newer neighbour")
     case.read(REG_STATUS)
     return case
 
@@ -919,6 +918,47 @@ def case_dependent():
             check(2 <= case.gate_blocks[case.index() - 1] <= 3 and sum(result["merged"]) > 0, "two or three blocks")
             gate += 1
     case.phase("root_rate", first, case.index() - 1)
+    case.drain()
+    case.idle(40)
+
+    # Observe gates with a first block of eight detections in two bitmap words of one bank, in every lane, and five
+    # blocks of unknown entries behind it. The bank's pending register is free each time, so no block may stall.
+    case.cycle()
+    case.gate(0, truth=TT_ZERO)
+    parts = []
+    for lane in range(LANES):
+        for start in range(0, 40, 8):
+            x_leaf(case, gate, GATES - 1, 0, lane_faults(lane, range(0x3E00 + start, 0x3E08 + start)))
+            parts.append(gate)
+            gate += 1
+    while len(parts) > 1:
+        xor_gate(case, gate, parts[:4])
+        parts = parts[4:] + [gate]
+        gate += 1
+    unknown_source = parts[0]
+    check(case.lengths(unknown_source) == [40] * 4, "forty unknown entries a lane")
+    sources = []
+    for i in range(16):
+        leaves = []
+        for lane in range(LANES):
+            bank = (i + lane) % 4
+            numbers = [word << 8 | bit << 2 | bank for word in (2 * i, 2 * i + 1) for bit in range(1, 5)]
+            leaf(case, gate, lane_faults(lane, numbers))
+            leaves.append(gate)
+            gate += 1
+        xor_gate(case, gate, leaves)
+        sources.append(gate)
+        gate += 1
+    observed = list(range(1500, 1516))
+    case.set_observe(observed)
+    case.cycle()
+    case.drain()
+    case.idle(40)
+    first = case.index()
+    for source, number in zip(sources, observed):
+        result = xor_gate(case, number, [source, unknown_source])
+        check(all(lane["detected"] and lane["length"] == 48 for lane in result["lanes"]), "six blocks, eight detected")
+    case.phase("detect_rate", first, case.index() - 1)
     case.notes = [f"dependent: phase {name} at lines {first} to {last}" for name, first, last, *_ in case.phases]
     return case
 
@@ -1078,8 +1118,8 @@ CASES = [
     ("campaigns", case_campaigns, "S1 (campaign clear without reset behind a long list, old gates read as X), the "
                                   "last gate before a clear read long after it"),
     ("dependent", case_dependent, "B3 (dependent gate 20 events after its fanin), nearer dependents, bank "
-                                  "conflicts, lists of two and three blocks at the root rate, phases in "
-                                  "dependent.phases.txt"),
+                                  "conflicts, lists of two and three blocks and blocks of detections in two "
+                                  "words of a bank at the root rate, phases in dependent.phases.txt"),
     ("workload", case_workload, "O2, O3, O4, B3 (sustained workload, phases in workload.phases.txt)"),
 ]
 

@@ -803,7 +803,8 @@ module fse_tile_tb;
   endtask
 
   // Every lane's tree delivers a gate's positions in as many cycles as they fill blocks, with no cycle
-  // lost between gates, so a phase whose gates meet the other full-rate conditions keeps that rate.
+  // lost between gates, and the detection stage stops only for a bank whose pending register is full,
+  // so a phase whose gates meet the other full-rate conditions keeps that rate.
   task automatic check_root_rate(input int p);
     if (!phase_window(p)) begin
       fault($sformatf("phase %s has no result", phase_name[p]));
@@ -832,6 +833,12 @@ module fse_tile_tb;
     p = find_phase("root_rate");
     if (p < 0) begin
       fault("the dependent case has no phase of lists of several blocks");
+    end else begin
+      check_root_rate(p);
+    end
+    p = find_phase("detect_rate");
+    if (p < 0) begin
+      fault("the dependent case has no phase of detections in two words of a bank");
     end else begin
       check_root_rate(p);
     end
