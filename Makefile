@@ -6,7 +6,7 @@ RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
 BLACKBOXES_fse_tile := fse_lane fse_front
 MEASURE = /usr/bin/time -f "%e s %M kB" -a -o $(BUILD)/$*/runtime.txt
 
-.PHONY: synth floorplan power scan global stitch place cts groute route final views
+.PHONY: synth floorplan power scan global stitch place cts groute route final views flow
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -22,6 +22,12 @@ groute: $(addprefix groute-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 views: $(addprefix views-,fse_lane fse_front)
+
+# The partitions are finished first, in a make of their own, so that the top's views and GDS are
+# taken from the routed partitions.
+flow:
+	$(MAKE) final-fse_lane final-fse_front
+	$(MAKE) views final-fse_tile
 
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
