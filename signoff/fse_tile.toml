@@ -43,12 +43,12 @@ stage = "layout"
 reason = "the scan chains are swapped in and stitched by location after the floorplan"
 
 # SCAN PINS IN FUNC AND THE CLOCK PIN
-# The scan pins carry nothing in func, where they keep the west edge's budget.
+# The scan pins carry no data in func, so nothing outside is counted there.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -56,3 +56,28 @@ load_ff = 10
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# WEST AND EAST PINS IN SHIFT
+# Shift keeps the functional budgets on the data pins, which are idle there.
+[[timing.port]]
+name = "ev_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
