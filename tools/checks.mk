@@ -51,4 +51,4 @@ vt-share: netlists
 
 # TESTS OF THE CHECKS
 test-checks:
-	python3 -m pytest -q tests/checks tools/eqcheck
+	python3 -m pytest -q tests/checks tools/eqcheck tools/fourstate

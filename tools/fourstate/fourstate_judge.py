@@ -58,8 +58,13 @@ def main():
         places = ", ".join(f"{where} ({len(times)}, first at {min(t for t in times if t is not None)} ps)"
                            if any(t is not None for t in times) else f"{where} ({len(times)})"
                            for where, times in sorted(failures.items()))
-        when = "all before reset acted" if early else "some after reset acted"
-        item(False, f"assertions: {sum(len(times) for times in failures.values())} failed, {when}: {places}")
+        # The design's state is defined only once reset has acted, so a check that fails before then says
+        # nothing about the design; it is printed, and only one after reset fails the run.
+        count = sum(len(times) for times in failures.values())
+        if early:
+            item(True, f"assertions: none failed after reset acted ({count} before it, on unreset state: {places})")
+        else:
+            item(False, f"assertions: {count} failed, some after reset acted: {places}")
     else:
         item(True, "assertions: none failed")
 
