@@ -42,7 +42,8 @@ A gate event passes through the tile once, in stream order, and is never reorder
    and sorts the sites, and broadcasts one merge command to all four lanes.
 #. Each lane reads its four fanin lists from its heap, merges them in a tree, merges in the gate's sites, joins the
    entries of each fault into one machine, evaluates it, drops converged and detected machines, writes the survivors
-   to its heap and answers with the new list's locator. At an observe gate it also sends its detections.
+   to its heap and answers with the new list's locator. At an observe gate it also sends its detections, each beat no
+   later than the gate's response.
 #. The front end writes the gate's directory entry once all four lanes have answered.
 #. The assembly in the top takes each gate's detection words, lane by lane, and then its gate result, and sends them
    east in stream order.
@@ -78,7 +79,7 @@ which the event is taken.
      - front
      - e+2
    * - 4
-     - Directory data register
+     - Directory data register (the fanin registers of the build stage)
      - front
      - e+3
    * - 5
@@ -110,36 +111,45 @@ which the event is taken.
      - lane
      - e+12, e+13
    * - 15
-     - Join and evaluation, bitmap word choice
+     - Join register (machines and their input values)
      - lane
      - e+14
    * - 16
-     - Detected filter (bitmap read data)
+     - Evaluation and bitmap word choice into the bitmap read, with the evaluated block registered beside it
      - lane
      - e+15
    * - 17
-     - Drop, compaction, heap write, result output register
+     - Detected filter into the drop-stage buffer
      - lane
      - e+16
    * - 18
-     - Assembly input register (after one cycle of top-level wire)
-     - top
+     - Drop, compaction, heap write register and response register
+     - lane
      - e+17
    * - 19
-     - Output register
+     - Assembly input register, the response queues (after one cycle of top-level wire)
      - top
      - e+18
+   * - 20
+     - Output register
+     - top
+     - e+19
 
-The levels hold 3 registers in the top, 4 in the front end and 12 in a lane, 19 in all. The gate result is on the
-east pins from edge e+18 and is taken at edge e+19 when ``res_ready`` is 1, so the latency is 19 cycles.
+The levels hold 3 registers in the top, 4 in the front end and 13 in a lane, 20 in all. The gate result is on the
+east pins from edge e+19 and is taken at edge e+20 when ``res_ready`` is 1, so the latency is 20 cycles. The workload
+measures the same (``latency_cycles`` 20). The target of at most 20 is met with no spare stage. The plan counted 12
+lane registers, with the join, the evaluation and the word choice in one stage. The RTL gives the join its own
+register ahead of the evaluation, and that costs the spare cycle. Any further stage on the command or result path,
+a top station included, breaks the target.
 
-The bound is 20 because the array scheduler issues a dependent gate 20 cycles after its fanin and expects the
-fanin's directory entry to be written by then, so that the scoreboard does not hold the gate. The fanin's locators reach the front end's write-back register at edge e+17 (the
-same hop as the assembly's), and the directory write and the scoreboard release happen at edge e+18. The dependent
-event is taken at edge e+20 at the earliest, and its directory read is latched at edge e+22, four edges after the
-write. A read latched at e+19 would already see the new entry, so the interlock has three cycles to spare. A station on
-the write-back path costs one of them, and a station on the command or result path costs the one spare cycle of the
-latency. The first floorplan has no station. One is added only on a hop that fails timing.
+The array scheduler issues a dependent gate 20 cycles after its fanin and expects the fanin's directory entry to be
+written by then, so that the scoreboard does not hold the gate. The fanin's locators reach the front end's answer
+register at edge e+18 (the same hop as the assembly's). The directory write lands and the scoreboard releases the
+fanin at edge e+19, and the valid bit and the way table take the write at e+20. A dependent event taken at edge e+d
+has its directory read latched at e+d+2, and a read latched at e+20 or later sees the new entry. The scoreboard
+therefore holds a gate whose fanin was taken fewer than 18 cycles earlier (18 events at one event a cycle), and at the
+scheduler's distance of 20 the interlock has two cycles to spare. A station on the write-back path costs one of
+them. The first floorplan has no station.
 
 A list longer than MW entries adds one cycle in each merger for each further block, so gates with long lists take
 longer. The latency figure is taken in an uncontended phase with short lists.
@@ -179,7 +189,7 @@ Short lists. The tile takes one gate every cycle when all of these hold:
 
 - the used fanins of each gate fall in four different directory banks (or share gate numbers),
 - in each lane, the gate's fanin lists and sites come to at most MW positions (so each list is in one heap word),
-- no gate is taken less than 20 cycles after a fanin it reads, and ``res_ready`` stays 1.
+- no gate is taken less than 18 cycles after a fanin it reads (see Pipeline and latency), and ``res_ready`` stays 1.
 
 A merger loads and merges the first blocks of both its inputs in a gate's first cycle, so a gate with at most MW
 entries passes each merger in one cycle. Each further used fanin in a bank costs one cycle. Up to three gate results
@@ -202,64 +212,98 @@ Units
 Top
 ~~~
 
-- Receive: the input register with a skid buffer behind it, and ``ev_ready`` from a register. An event is taken only
-  while the result queue has room for its result, which is why the assembly's response links need no ready.
-- Configuration: the OBSERVE registers (2,048 flops, read by gate number at receive), SIM_CYCLE, ID and the CLEAR
-  decode. STATUS lives at the assembly.
-- Result queue: one entry for each gate result or configuration read word in flight, in stream order. A STATUS access
-  takes an entry too, so it acts at the assembly in order.
-- Detection queues: one a lane, each with room for LINK_SLACK beats after it lowers ``cmd_det_ready``. A full queue
-  stops only its lane.
-- Assembly: for the oldest entry it waits for the four lanes' responses, sends the gate's detection words (lane 0 to
-  3, packed 14 faults a word), then the gate result. Queued gate results are packed up to three a word.
+- Receive: the input register with a skid register behind it, and ``ev_ready`` from a register that falls while both
+  hold an event.
+- Decode and admission: the head event leaves receive only while the front end's ``in_ready`` copy is 1 and a result
+  credit is free, whatever its kind, which keeps every kind in stream order. A configuration read of any register but
+  STATUS also needs one of 4 read credits. This is why the assembly's response links need no ready.
+- Configuration: the OBSERVE registers (2,048 flops, read by gate number in the decode stage), SIM_CYCLE, ID and the
+  CLEAR decode. STATUS lives at the assembly.
+- Token queue: 32 entries, one for each gate, configuration read, STATUS read and STATUS write in flight, in stream
+  order, matched by 32 credits at the admission. A STATUS access takes an entry, so it acts at the assembly in order.
+- Read word queue: 4 entries with their own 4 credits. A configuration read's data travels east here, beside its
+  token, so the token queue carries no read data.
+- Response queues: one a lane, 32 entries, pushed by ``rsp_valid``. The common fields of a response come from lane 0.
+- Detection queues: one a lane, 12 beats. ``cmd_det_ready`` falls while fewer than LINK_SLACK + 1 beats are free, and a
+  full queue stops only its lane. Each queue repacks its lane's beats of one gate into words of 14 faults.
+- Assembly: for the oldest token it sends the gate's detection words (lane 0 to 3), then the gate result once all
+  four responses are queued. The oldest gate result shares its word with up to two queued gate results that have no
+  detections.
 - Output register: ``res_ready`` from the pin drives its hold in the same cycle, and a two-entry buffer behind it
-  keeps the queue's read registered.
+  keeps the assembly's output registered.
 - Reset: the input register for ``rst_n``, the west reset register with its stretch counter, and the reset pipeline to
   each partition and to the east strip.
 
 Front end
 ~~~~~~~~~
 
-- State table in flops for each gate: valid, way, the two age flags (current and last) and a two-bit scoreboard count
-  of directory writes outstanding. It is split by bank, 512 gates a bank, so each bank reads one gate a cycle.
-- Scoreboard: issue adds one to the issuing gate's count and the directory write subtracts one. A gate waits while a
-  used fanin has a count above 0, and also while its own count is 3, which only limits throughput. Fanins that share
-  a bank are read in successive cycles before the gate issues.
-- Age flags: issue sets the gate's current flag. A cycle start, at the same issue point and so in stream order,
-  copies every current flag to last and clears current.
+- Input register and a 16-entry event queue. ``in_ready`` falls while more than 7 entries are queued, which leaves room
+  for LINK_SLACK beats, the beat in the input register and the beat on the wires. A beat with ``in_kind`` 3 is taken
+  and dropped without a command.
+- Flag tables in flops for each gate: valid, way, and the age as two flags, current and current-or-last (fresh). A
+  read needs only the fresh flag. Both tables are grouped 32 gates to a clock gate.
+- Issue: each pass reads one gate a bank, the lowest pending fanin of the bank, so fanins that share a bank are read in
+  successive cycles before the gate issues. Fanins with the same gate number share one read. A head that waits for a
+  lane's ready still reads the directory every cycle. A head that waits for the scoreboard skips its reads until a
+  directory write lands.
+- Scoreboard: an in-order queue of the gates in flight (gate number and good value), from the build stage to the
+  directory write, plus the gates in the read and build stages. A head waits while a used fanin matches any of them.
+  A gate may be in flight twice. A count limits the gates from issue to directory write to 32, which only limits
+  throughput.
+- Age flags: a gate sets its current and fresh flags in the read stage. A cycle start, at the same stage and so in
+  stream order, copies every current flag to fresh and clears current.
 - Site checks and sort: the count, pin and duplicate checks and an 8-input bitonic sort by fault number run beside the
   directory read, over its three cycles.
 - Good-machine evaluation and command build in one stage. A command goes out only in a cycle where the front end's
-  copies of all four lanes' ready are 1.
-- Write-back queue: one entry for each gate issued, holding the gate number and good value until all four locators
-  have come back. The lanes answer in command order, so each lane fills the oldest entry it has not answered. The
-  complete oldest entry is written to the directory, one a cycle.
-- CLEAR: the front end stops issuing, waits until the write-back queue is empty, clears every valid bit and age flag
-  in one cycle, and sends CMD_CLEAR to the lanes.
+  copies of all four lanes' ready are 1. A command that cannot leave waits in a hold register, a second one waits in
+  the build stage, and issue stops while the hold register is full.
+- Write-back: an answer register for the four lanes' locators and a 32-entry locator queue a lane. The lanes answer
+  in command order, so the heads of the four queues and the head of the scoreboard queue belong to one gate. When all
+  four are present the directory write leaves straight from the queue heads, and the scoreboard queue pops at the same
+  edge. The valid bit and the way table take the write one edge later, and the way table forwards the new way to a
+  read in between.
+- CLEAR: the front end stops issuing, waits until no gate is between issue and directory write, clears every valid
+  bit and age flag in one cycle, and sends CMD_CLEAR to the lanes.
 
 Lane
 ~~~~
 
-- Command input register and a command buffer with room for LINK_SLACK beats after ``rsp_ready`` falls.
+- Command input register and a 10-entry command queue. ``rsp_ready`` is 1 while at most 2 entries will be queued after
+  this cycle, which leaves room for LINK_SLACK beats and the beat in the input register.
+- Issue: a gate starts when every heap reader and the site block can take it and fewer than 16 gates are in flight in
+  the lane. A cycle start travels with the next gate, which flips the heap half before it allocates. A CMD_CLEAR waits
+  until no gate is in flight.
 - Heap read: one list a fanin, each from its own heap copy, one word a cycle, through the copy's way table. The word
   is rotated by the locator's start offset, since only a short list starts off offset 0.
 - Merge tree: three two-way bitonic mergers of MW entries join the four fanin lists in two levels, and a fourth
   merges in the sorted sites. A merger's block select (compare the last fault numbers of its two current blocks, take
   the next block, advance) closes in one cycle, because pipelining it would halve throughput. The bitonic network
-  behind it takes two register stages.
-- Join and evaluation: adjacent positions of one fault form one machine, with missing inputs taken from the fanin good
-  values and sites applied. The same stage chooses the bitmap word a bank for the block by the rule of the interface
-  description, section Bitmap check.
-- Detected filter, drop and compaction: the bitmap word (with forwarding) drops detected machines, converged machines
-  are dropped, and the survivors are packed into MW-entry words for the heap writer.
+  behind it takes two register stages. A gate with no entries in the lane leaves the tree as one all-empty block.
+- Join: adjacent positions of one fault form one machine, with missing inputs taken from the fanin good values and
+  sites applied. A block that is not the gate's last waits in a lookahead register until the first fault of the next
+  block is known.
+- Evaluation and word choice: each machine is evaluated, and the bitmap word of each bank is chosen for the block by
+  the rule of the interface description, section Bitmap check. The bitmap read and the evaluated block are registered
+  together.
+- Detected filter: the bitmap word, with forwarding from the write, last-write and pending registers and from the
+  detections of the blocks in the drop-stage buffer, drops detected machines. The buffer holds 3 blocks, because the
+  bitmap macros cannot hold their read data while the drop stage stalls.
+- Drop and compaction: converged and detected machines are dropped, and the survivors are packed into MW-entry words.
 - Heap writer: the open word in a register, rewritten whole when a short list is appended, and the next-word pointer
-  of the half. It writes a list's words before the response that carries its locator leaves the lane.
-- Detection: at an observe gate the detections go out as beats of up to MW lane numbers, and their bits go to the
-  bitmap's write port or pending register.
-- LFSR, one a lane, stepped once for each block at the bitmap check, seeded by reset and CMD_CLEAR.
+  of the half. A long list's words are written as they fill, and the open word after it is its last word. When a long
+  list's last block fills a word and leaves a tail, the second write waits one cycle in a spare register. Take R as
+  the edge at which the response that carries the list's locator loads. The list's last word lands at R+1, or at R+2
+  behind the spare register. The earliest read of the list is latched at R+7, because the front end's answer
+  register, the directory write and scoreboard release, the directory read, its data register, the command output
+  and the lane's command input register lie between. Every read of the list therefore comes at least five edges after
+  its last write.
+- Detection: at an observe gate each block with detections makes one beat of its detected lane numbers (1 to MW), in
+  fault order. Beats are not packed across blocks. Their bits go to the bitmap's write port or pending register.
+- LFSR, one a lane, stepped once for each block with at least one entry at the bitmap check, seeded by reset and
+  CMD_CLEAR. The all-empty block of an empty gate does not step it.
 - Bitmap clear after reset and at CMD_CLEAR: all four banks, one word a cycle, 64 cycles. ``rsp_ready`` stays 0 until
   the clear after reset is done. At CMD_CLEAR the lane finishes every earlier gate, clears, and takes commands from the
-  buffer again when done.
+  queue again when done.
 
 Memories
 --------
@@ -294,8 +338,8 @@ table then points to it. Every write is a whole word.
 Directory
 ~~~~~~~~~
 
-A directory word holds the good value (2 bits) and four locators (88 bits), 90 of its 128 bits. Valid, way, age flags
-and the scoreboard count stay in flops, so reset and CLEAR need no macro access.
+A directory word holds the good value (2 bits) and four locators (88 bits), 90 of its 128 bits. Valid, way and age flags
+stay in flops, so reset and CLEAR need no macro access.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +351,10 @@ and the scoreboard count stay in flops, so reset and CLEAR need no macro access.
      - At most one fanin read, when the bank's read of this cycle falls in this pair. It goes to the way in the way
        table.
    * - Pair, write
-     - At most one directory write for the whole directory, from the oldest complete write-back entry. It goes to the
-       way that the read does not use, or, with no read in the pair, to the way that does not hold the gate. The way
-       bit flips at the same edge.
+     - At most one directory write for the whole directory, for the oldest gate whose four locators have come back.
+       It goes to the way that the read does not use, or to way 0 when the pair has no read, which may be the way
+       that already holds the gate. The way table and the valid bit take the write one edge later, and a read in
+       between gets the new way forwarded.
    * - Both ways idle
      - Chip enable low, so an idle macro draws no access power.
 
@@ -335,19 +380,22 @@ before it overflows, where one word a list would have run out at 128 lists.
    * - Copy k, read
      - At most one word of fanin k's list, through copy k's way table. A list of w words takes w cycles.
    * - Copy k, write
-     - At most one word, the same word to all four copies, each to the way that its own read does not use. Copy k's
-       way bit for the word flips at the same edge, so the four copies' way tables can differ.
+     - At most one word, the same word to all four copies, each to the way that its own read does not use, or to way
+       0 when the copy has no read. Copy k's way bit for the word is written at the same edge, so the four copies'
+       way tables can differ.
 
 The way table is 1 bit a word and copy, 1,024 flops a lane. An append rewrites the open word with the old entries and
 the new ones, and a read of an older list in that word in the same cycle gets the old version, which holds the same
 entries.
 
-Age of a list. The age flags are set at issue in the front end, in stream order with the cycle-start shift, and not
-at write-back. Take a gate G issued in cycle c whose write-back lands after the next cycle start. Its current flag was
-set at issue and is moved to last by that cycle start, so a reader in cycle c+1 finds the last flag set and reads
-the old half, where G's list was written because the lane flips its parity in command order. In cycle c+2 G has neither flag
-and reads as stale, as its half is being rewritten. Had the flag been set at write-back, G would have looked one cycle
-younger, and a reader in cycle c+2 would have taken a list from a half already in reuse.
+Age of a list. The age flags are set when a gate leaves the front end's read stage, in stream order with the
+cycle-start shift, and not at write-back. They are kept as a current flag and a fresh flag (current or last), so a
+read needs one bit. Take a gate G of simulated cycle c whose write-back lands after the next cycle start. Its flags
+were set in the read stage, and that cycle start clears its current flag and leaves fresh set, so a reader in cycle
+c+1 finds it fresh and reads the old half, where G's list was written because the lane flips its parity in command
+order. The next cycle start clears fresh, so in cycle c+2 G reads as stale, as its half is being rewritten. Had the
+flag been set at write-back, G would have looked one cycle younger, and a reader in cycle c+2 would have taken a list
+from a half already in reuse.
 
 Bitmap
 ~~~~~~
@@ -403,7 +451,7 @@ as a listed miss. A width below 8 is therefore never chosen to come nearer a tot
    * - ``fse_front``
      - 40,000
      - 80,000
-     - State table of about 12,300 flops, its read multiplexers, write-back queue and command build
+     - Flag tables of about 8,200 flops, the scoreboard and locator queues, the read multiplexers and command build
    * - ``fse_tile``
      - 25,000
      - 50,000
@@ -650,13 +698,16 @@ Reset
 
 The pin ``rst_n`` goes to an input register and to the ``ev_ready`` register in the west strip, which is reset from
 the pin itself. The input register feeds the west reset register and its stretch counter. The west reset register
-drives one pipeline register toward each partition and the east strip, and each partition and the east strip
-registers it again before use. Every unit is three registers from the west reset register, so they enter and leave
-reset together.
+resets the west strip's own units (receive, decode, configuration registers, observe table and credits) and drives
+one register toward each partition and two toward the east strip. Each partition registers its reset once more
+before use.
 
 The ``ev_ready`` register is cleared at every edge at which the pin, its input register or the west reset register
 shows reset, so it stays 0 in the edges before the receive logic's own reset arrives, even after a one-cycle pulse.
 Once out of reset it stays 0 until the lanes are ready.
+
+Edge 1 is the first edge that samples ``rst_n`` low, and edge R the first that samples it high again. The bench
+measures the edge at which ``ev_ready`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -664,38 +715,44 @@ Once out of reset it stays 0 until the lanes are ready.
 
    * - Edge
      - Event
-   * - 0
-     - ``rst_n`` is first sampled low. ``ev_ready`` is 0 after this edge, and an event taken at it is discarded.
    * - 1
-     - The west reset register asserts and the stretch counter is loaded with 8.
+     - ``ev_ready`` is 0 after this edge, and an event taken at it is discarded.
    * - 2
-     - The top's reset pipeline registers assert.
+     - The west reset register asserts and the stretch counter is loaded with 8.
    * - 3
-     - The partitions' own reset registers and the east strip's register assert.
+     - The west strip's units are reset. The registers toward the partitions and the first east register assert.
    * - 4
-     - Every flop with a reset has been reset. Every unit is in reset from here, ``res_valid`` is 0 and every link
-       ready is 0.
+     - The partitions' own reset registers and the east strip's reset register assert.
+   * - 5
+     - Every flop with a reset has been reset, and ``res_valid`` and every link ready are 0 after this edge.
    * - R
-     - ``rst_n`` is first sampled high.
+     - The input register shows the pin high.
    * - R+9
      - The west reset register releases, after 8 edges of stretch.
+   * - R+10
+     - The west strip's units run.
    * - R+12
-     - Every unit is out of reset. Each lane starts its bitmap clear.
+     - The partitions and the east strip run. Each lane starts its bitmap clear.
    * - R+75
      - The last bitmap word is cleared (64 cycles).
-   * - R+80
-     - ``ev_ready`` is 1, after the lanes' ``rsp_ready``, the front end's copy of it, ``in_ready``, the top's copy of
-       that and the ``ev_ready`` register.
+   * - R+82
+     - ``ev_ready`` is 1 after this edge, after the lanes' ``rsp_ready``, the front end's copy of it, ``in_ready``, the
+       top's copy of that, the admission's ready flag and the ``ev_ready`` register.
 
-For a one-cycle pulse R is 1, so every unit is in reset from edge 4 through edge 12 and ``ev_ready`` rises after edge
-81, about 70 cycles after the west reset register releases. These cycle counts are the plan's until the bench measures
-them.
+Results offered on the east port after edges 1 to 4 may still be taken, up to edge 5. They are results of the events
+before the reset and form a prefix of their result stream, because the assembly only sends what the lanes finished
+before they were reset.
 
-The stretch keeps every unit in reset at once for 9 edges. Without it a pulse of one cycle would reset each unit for
-a single edge, and a unit whose reset arrives one register later than another's could send a response, launched
-before its reset, into an assembly that was already out of reset. The spread of reset arrival is at most 2 edges if a
-station is added on a reset path, and a beat in flight takes one hop, so 8 edges of stretch leave margin over both.
-Every beat in flight when the reset starts lands in a receiver that is still in reset and is dropped.
+For a one-cycle pulse R is 2. The west strip is in reset from edge 3 through edge 11, the partitions and the east strip
+from edge 5 through edge 13, and ``ev_ready`` rises after edge 84.
+
+The stretch keeps every unit in reset at once for at least 7 edges. Without it a pulse of one cycle would reset each
+unit for a single edge, and a unit whose reset arrives two registers later than another's could send a response,
+launched before its reset, into an assembly that was already out of reset. The spread of reset arrival is 2 edges and
+a beat in flight takes one hop, so 8 edges of stretch leave margin over both. Every beat in flight when the reset
+starts lands in a receiver that is still in reset and is dropped. The west strip leaves reset two edges before the
+other units, but it admits no event until the lanes' ready has come through, so it sends nothing into a unit still in
+reset.
 
 There is one clock domain, and ``rst_n`` resets the whole tile. The observe table and STATUS are reset with the rest.
 
@@ -733,32 +790,41 @@ Verification
 ------------
 
 A reference model gives the expected result stream of each case. The top's testbench drives the tile from the model's
-vectors and compares every result word.
+vectors and compares every result word. Its runs are these, with ``ev_gaps`` the percentage of cycles in which the
+bench offers no event and ``res_random`` a random ``res_ready``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 34 66
 
-   * - Case
+   * - Run
      - What it exercises
-   * - directed
-     - Single gates: three-valued evaluation, sites, site errors and duplicates, unused inputs, invalid fanins
-   * - random
-     - Random netlists over several simulated cycles
-   * - observe_detect
-     - Observe gates, detection words, the bitmap check with two words in one bank, a maximum-detection gate
-   * - backpressure
-     - Random ``res_ready``, every word once and in order
-   * - cycles
-     - Cycle starts with gates in flight, late write-backs, stale fanins read three cycles later
-   * - heap_overflow
-     - Many short lists in one cycle: no overflow up to 1,024 entries and overflow at the next
-   * - reset_traffic
-     - Reset in mid-traffic, one-cycle pulses, ``ev_valid`` held through the reset edge, an event in the first cycle
-       after reset
-   * - campaigns
-     - CLEAR between campaigns with gates in flight
-   * - dependent
-     - A dependent gate 20 cycles after its fanin with no interlock stall
-   * - workload
-     - The sustained workload and its three figures, and the activity for power
+   * - ``directed``
+     - Single gates: three-valued evaluation, unused fanins, sites on every pin, site errors and duplicates, every
+       configuration register
+   * - ``directed`` with ``ev_gaps=50 res_random=1``
+     - The same with gaps in the events and back-pressure
+   * - ``random`` with ``ev_gaps=20``
+     - Random levelized netlists with flip-flops, faults and observe gates over several simulated cycles
+   * - ``observe_detect`` with ``res_random=1``
+     - Observe gates and detection words, a gate with 1,024 detections in one lane beside a 1,024-entry list in
+       another, two bitmap words in one bank, a detected fault whose word keeps losing the choice
+   * - ``backpressure`` with ``res_random=1``
+     - Every word once and in order under random ``res_ready``
+   * - ``cycles``
+     - Cycle starts with gates in flight, late write-backs, stale fanins two and three cycles back, the age flags of
+       every group of 32 gates
+   * - ``heap_overflow``
+     - Many short lists in one cycle (no overflow up to 1,024 entries, overflow at the next), long lists that
+       overflow, heap writes beside reads of every copy near the end of a half
+   * - ``reset_traffic``, twice (the second with ``ev_gaps=10 res_random=1``)
+     - Resets of 1, 3, 8 and 40 cycles in traffic, ``ev_valid`` held through the reset edge, an event in the first
+       cycle after reset, the last gate before a reset read after it
+   * - ``campaigns``
+     - CLEAR between campaigns behind a long list, old gates read as X
+   * - ``dependent``
+     - Dependent gates 20 events after their fanin with no interlock stall, nearer ones that must cost interlock
+       cycles, bank conflicts, and lists of two and three blocks at the root rate
+   * - ``workload``
+     - The sustained workload, its three figures in the short-list, long-list and latency phases, a phase with
+       observe gates, and the activity for power
