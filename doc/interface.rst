@@ -327,10 +327,11 @@ A new list of n entries is placed by these rules:
    * - Anything else
      - Overflow
 
-On overflow no part of the list is written and P, N and F keep their values. The list's count is 0 in the directory,
-so later readers see an empty list in that lane, and the gate result's overflow bit for that lane and STATUS.OVERFLOW
-are set. A later list that fits is still placed. Other lanes are not affected. A list never holds more than 1,024
-entries, the size of a half.
+On overflow P, N and F keep their values and the list's locator is 0 in the directory, so later readers see an empty
+list in that lane. The gate result's overflow bit for that lane and STATUS.OVERFLOW are set. The lane writes the words
+of a long list as they fill, so words at N and above may already hold part of a list that then overflows. They are not
+allocated, and later lists write over them. A later list that fits is still placed. Other lanes are not affected. A
+list never holds more than 1,024 entries, the size of a half.
 
 Simulated cycles and list age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,7 +641,7 @@ Front end
    * - ``in_kind``
      - in
      - 2
-     - Command kind
+     - Command kind. A beat of kind 3 is taken and dropped.
    * - ``in_event``
      - in
      - 241
@@ -715,7 +716,9 @@ Front end
      - 88
      - Lane l's locator at bits 22l+21 : 22l
 
-The fields of a command beat other than ``cmd_kind`` are defined for CMD_GATE only.
+The fields of a command beat other than ``cmd_kind`` are defined for CMD_GATE only. Among the command outputs only
+``cmd_valid`` is reset, and the other fields are unknown until the first beat and keep their values between beats.
+The front end never sends kind 3.
 
 Lane
 ~~~~
@@ -768,7 +771,7 @@ Lane
    * - ``rsp_stale``
      - out
      - 1
-     - A used fanin was stale
+     - A used fanin was stale: the OR of the gate's four ``cmd_fanin_stale`` bits
    * - ``rsp_status``
      - out
      - 2
@@ -776,7 +779,7 @@ Lane
    * - ``rsp_loc``
      - out
      - 22
-     - Locator of the new list (count = list length, 0 on overflow)
+     - Locator of the new list (count = list length). The whole locator is 0 for an empty list and on overflow.
    * - ``rsp_overflow``
      - out
      - 1
@@ -792,7 +795,8 @@ Lane
    * - ``rsp_det_count``
      - out
      - 4
-     - 1 to MW detections in this beat, in slots 0 to count-1
+     - 1 to MW detections in this beat, in slots 0 to count-1. A beat carries the detections of one merged block, and
+       a gate has one beat for each of its blocks with detections.
    * - ``rsp_det_fault``
      - out
      - 112
@@ -803,6 +807,8 @@ Lane
      - Last detection beat of this gate
 
 Every detection beat of a gate leaves no later than the gate's ``rsp_valid`` and before any beat of a later gate.
+Among the response outputs only ``rsp_ready``, ``rsp_valid`` and ``rsp_det_valid`` are reset. A lane ignores a command
+of kind 3.
 
 Links between partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,9 +865,10 @@ free. Only throughput depends on these outcomes, except where a row says otherwi
        the same gate number are read once. Unused inputs are not read.
    * - Directory pair and its two ways
      - A fanin read and a directory write in the same pair and cycle
-     - The write goes to the way that the read does not use, and the read returns the entry as it was. Which way a
-       write takes when no read uses the pair is free. A read and a write of the same gate never meet (see the
-       scoreboard row).
+     - The write goes to the way that the read does not use, and the read returns the entry as it was. With no read
+       in the pair the write goes to way 0, over the gate's current copy if that is in way 0. The way table and the
+       valid bit take the write one edge after it lands, and a read in that cycle gets the new way forwarded. A read
+       and a write of the same gate never meet (see the scoreboard row).
    * - Scoreboard
      - A gate event whose used fanin has a directory write outstanding
      - The event waits, and every event after it waits too. It reads the fanin in the cycle after that write at the
@@ -869,14 +876,20 @@ free. Only throughput depends on these outcomes, except where a row says otherwi
        not yet issued.
    * - Scoreboard
      - A gate event whose own gate number is still in flight
-     - It does not wait for the earlier event of its own gate, beyond a limit on writes outstanding that costs only
-       cycles. The writes of both land in stream order, and the later one holds. A gate that reads itself as a fanin
-       sees its entry from before this event.
+     - It does not wait for the earlier event of its own gate, so one gate can be in flight twice. At most 32 gates are
+       in flight from issue to directory write, a limit that costs only cycles. The writes of both land in stream
+       order, and the later one holds. A gate that reads itself as a fanin waits for its earlier event like any other
+       reader and then sees that event's entry.
    * - Heap copy and its two ways
      - A fanin list read and the lane's heap write in the same copy and cycle
-     - The write goes to the way that the read does not use, and the read returns the word as it was. An append fills
-       only free slots, so every list already written reads the same from either version of the word. The same list
-       on two fanins is read from two copies.
+     - The write goes to the way that the read does not use, or to way 0 when the copy has no read, and the read
+       returns the word as it was. An append fills only free slots, so every list already written reads the same from
+       either version of the word. The same list on two fanins is read from two copies.
+   * - Heap copy
+     - The last word of a new list and the first read of that list
+     - The last word lands at most two edges after the lane's response register loads. The first read of the list
+       comes through the directory, so it is latched at least seven edges after that response register loads. Every
+       read of a list sees all of its words.
    * - Bitmap bank and its pending write
      - A check read, a detection write and a pending write in one bank and cycle
      - The read returns the word before the write, and forwarding from the write port and the pending register adds
