@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who took no part in it. Each finding below has its
 failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers
-it. Bench cases are named as in the specification, section Verification.
+it. Bench runs are named as in the specification, section Verification. Flow runs are make targets, and sign-off
+runs are named by their checks.
 
 Ordinary operation
 ------------------
@@ -23,32 +24,32 @@ Ordinary operation
      - high
      - Lists are packed by entry into an open word kept in a register and rewritten whole. A short list never spans
        two words, and the locator carries a start offset.
-     - Bench case heap_overflow: no overflow up to 1,024 entries, overflow at the next
+     - Bench run heap_overflow: no overflow up to 1,024 entries, overflow at the next
    * - O2
      - A merger that takes one block a cycle needs two cycles for four fanin lists of two entries each, so the tile
        reaches 500 gates per 1,000 cycles.
      - high
      - At a gate's first block a merger loads and merges the first blocks of both inputs in one cycle.
-     - Bench case workload, short-list phase (gates per 1,000 cycles at least 1,000)
+     - Bench run workload, short-list phase (gates per 1,000 cycles at least 1,000)
    * - O3
      - With the lane taken from fault bits 15:14, a campaign numbered from zero puts every fault in lane 0, giving 8
        merged entries a cycle and an early overflow.
      - medium
      - The lane is fault bits 1:0 and the lane number bits 15:2.
-     - Bench case workload, long-list phase with faults numbered from zero (merged entries at least 32,000)
+     - Bench run workload, long-list phase with faults numbered from zero (merged entries at least 32,000)
    * - O4
      - With one result word a gate, 100 observe gates in 1,000 take 100 more output cycles, so 909 gates per 1,000
        cycles.
      - medium
      - A result word carries up to three gate results when more are queued.
-     - Bench case workload, phase with observe gates
+     - Bench run workload, phase with observe gates
    * - O5
      - Two detections in one bitmap bank, in different words, in one cycle meet at the single write port, and one bit
        is lost.
      - medium
      - A pending-write register in each bank, included in the forwarding compare. The detection stage stops only when
        a bank needs a further write while that register is full.
-     - Bench case observe_detect: two detections in one bank and two words in one block, then later gates that each
+     - Bench run observe_detect: two detections in one bank and two words in one block, then later gates that each
        hold one of them and must drop it
 
 Limits, errors and mode changes
@@ -69,35 +70,36 @@ Limits, errors and mode changes
      - high
      - One detection queue a lane, which stops only that lane and keeps room for the beats in flight. The assembly
        sends each gate's detection words, lane by lane, and then its gate result.
-     - Bench case observe_detect: a maximum-detection gate while another lane works through a long list, with
+     - Bench run observe_detect: a maximum-detection gate while another lane works through a long list, with
        ``res_ready`` toggling
    * - L2
      - With a registered ``res_ready``, the word of the cycle in which the receiver drops ready is lost and a later
        word is sent twice.
      - high
      - The ``res_ready`` pin drives the output register's hold in the same cycle, with a two-entry buffer behind it.
-     - Bench case backpressure: random ``res_ready``, every word once and in order
+     - Bench run backpressure: random ``res_ready``, every word once and in order
    * - L3
      - The bitmap survives reset. After a reset in mid-campaign, fault 0x0123 stays marked and is never reported
        again, and after power-up arbitrary faults are dropped.
      - high
      - Each lane clears its bitmap after every reset (64 cycles) before ``ev_ready`` rises. CLEAR clears it between
        campaigns.
-     - Bench case reset_traffic, and the four-state simulation after reset (no unknown drop decision)
+     - Bench runs reset_traffic, and the four-state simulation after reset, ``make fourstate`` (no unknown drop
+       decision)
    * - L4
      - A two-bit cycle stamp aliases. A list written in cycle 0 and read in cycle 5 looks one cycle old, and another
        gate's faults are merged without notice.
      - medium
      - Two age flags for each gate in the front end (this cycle, last cycle), shifted at each cycle start and cleared
        by reset. A read that finds neither set is flagged stale.
-     - Bench case cycles: a fanin last written three cycles earlier, with the stale flag expected
+     - Bench run cycles: a fanin last written three cycles earlier, with the stale flag expected
    * - L5
      - ``ev_ready`` comes from a register that is not yet in reset, so an event offered in the first cycle in which
        reset is sampled completes its handshake and is lost.
      - medium
      - The ``ev_ready`` register is reset from the ``rst_n`` pin. An event taken at the edge that first samples reset
        is discarded, as the interface description states.
-     - Bench case reset_traffic: ``ev_valid`` held through the reset edge and in the first cycle after reset
+     - Bench run reset_traffic: ``ev_valid`` held through the reset edge and in the first cycle after reset
 
 Budgets
 -------
@@ -116,21 +118,23 @@ Budgets
        buffers, where 10 to 16 um is needed.
      - high
      - The front end is about 190 um wide with 14 um pair channels, about 245 um tall, centred on the spine.
-     - Floorplan check script (channel widths, pin access) and the first global route of the front end without
-       overflow
+     - Flow runs ``make place-fse_front``, whose floorplan check holds keep-outs, channels and pin sides, and
+       ``make groute-fse_front``, which reports the congested cells of the global route
    * - B2
      - A clock pin at the west edge leaves 255 to 320 ps of trunk to the east output registers. This is not a fault as
        stated, since the budgets count from the mean register arrival, but the long trunk costs OCV and skew.
      - low
      - ``clk`` enters at the middle of the south edge.
-     - Port clock skew in sign-off, and flat timing in both modes
+     - Sign-off checks clocks (skew at port registers) and slack of ``fse_tile`` in both modes. No flat timing run
+       exists yet.
    * - B3
      - Counted register by register, with the lane's input register and the site merge included, the latency was 22,
        and the write-back landed after a dependent gate's read.
      - high
      - Table recounted, the top stations taken off the command and result paths (each hop is one cycle of wire up to
-       about 360 um), and a fourth merger added for the sites: 19 registers.
-     - Bench case workload (latency at most 20), and bench case dependent: a dependent gate 20 cycles after its fanin
+       about 360 um), and a fourth merger added for the sites: 19 registers. The RTL has 20, 13 of them in a lane,
+       which meets the bound with no spare stage, and its interlock still has two cycles to spare.
+     - Bench run workload (latency at most 20), and bench run dependent: a dependent gate 20 cycles after its fanin
        with no interlock stall
    * - B4
      - An IR split of 1% in a partition and 2% in the top at about 1.4 W/mm2. With each bump as a single source point
@@ -138,13 +142,13 @@ Budgets
      - medium
      - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 50 um apart on each rail, each as
        points on the M9 straps under its pad.
-     - Sign-off IR check at each level with those sources
+     - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.
      - medium
      - Estimates of 60,000 a lane, 40,000 for the front end and 25,000 for the top. The width rule is replaced (S3).
-     - First synthesis cell count in the run records, and the size check at each level
+     - Flow run ``make synth`` (cell count of each level) and sign-off check size at each level
 
 Second round
 ------------
@@ -164,28 +168,28 @@ Second round
      - high
      - CLEAR waits in the front end until no gate is in flight, then clears the valid bits and age flags. Every gate
        then reads invalid (X, empty lists).
-     - Bench case campaigns
+     - Bench run campaigns
    * - S2
      - One-cycle reset. A pulse of one cycle resets each unit for one edge, and a unit whose reset arrives one register
        later sends a response, launched before its reset, into an assembly that is already out of reset.
      - high
      - The internal reset is stretched to 8 cycles, longer than the spread of reset arrival plus a hop, so every unit
        is in reset at once and every beat in flight is dropped.
-     - Bench case reset_traffic (one-cycle pulses in traffic)
+     - Bench run reset_traffic (one-cycle pulses in traffic)
    * - S3
      - Width rule. Taking the width nearer 290,000 cells picks 4 when width 8 counts 350,000 and width 4 counts
        233,000, though no level exceeds its ceiling. The tile then stops at 16 merged entries a cycle against the
        locked 32.
      - medium
      - Width 8 is kept unless a level exceeds its locked cell ceiling or the sign-off machine's capacity.
-     - First synthesis cell count in the run records
+     - Flow run ``make synth`` (cell count of each level) and sign-off check size
    * - S4
      - Late write-back and age flags. With the flag set at write-back, a gate issued in cycle c whose write-back
        lands after the next cycle start looks written in cycle c+1. In cycle c+2 it still has its last flag, and a
        reader takes its list from the half that is being rewritten.
      - high
      - The age flag is set at issue, in stream order with the cycle-start shift.
-     - Bench case cycles
+     - Bench run cycles
    * - S5
      - A detected fault whose bitmap word always loses. With a fixed priority in the block, a detected fault that
        always shares a block with a machine of its bank that needs another word is never dropped. It runs through its
@@ -193,4 +197,4 @@ Second round
      - medium
      - Each bank's word is chosen from a cyclic start slot taken from a per-lane LFSR, stepped once for each merged
        block and seeded at reset and CLEAR. The exact rule is in the interface description, section Bitmap check.
-     - Bench case observe_detect
+     - Bench run observe_detect
