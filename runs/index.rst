@@ -1,0 +1,130 @@
+Runs
+====
+
+One row a run that decided something, newest last. Figures are at the slow corner (SS) in ps. Overflow counts
+global-route edges over their reduced capacity. Each record gives the commit of its scripts and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 10 10 10 10 8 16
+
+   * - Record
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01_first_synthesis
+     - fse_lane
+     - synthesis
+     - -251.5 (estimate)
+     - -258,186
+     -
+     -
+     -
+     - 21,094 with macros
+   * - r01_first_synthesis
+     - fse_front
+     - synthesis
+     - -246.0 (estimate)
+     - -278,741
+     -
+     -
+     -
+     - 30,948 with macros
+   * - r01_first_synthesis
+     - fse_tile
+     - synthesis
+     - -24.1 (estimate)
+     - -344
+     -
+     -
+     -
+     - 6,857
+   * - r02_first_placement
+     - fse_lane
+     - placement
+     - -217.4
+     - -90,955
+     -
+     -
+     -
+     -
+   * - r02_first_placement
+     - fse_front
+     - placement
+     - +8.9
+     - 0
+     -
+     -
+     -
+     -
+   * - r02_first_placement
+     - fse_tile
+     - placement
+     - -137.1
+     - -209
+     -
+     -
+     -
+     -
+   * - r03_placement_after_fixes
+     - fse_lane
+     - placement
+     - +23.7
+     - 0
+     - +8.5
+     -
+     -
+     - 10,730
+   * - r03_placement_after_fixes
+     - fse_front
+     - placement
+     - +10.1
+     - 0
+     - +7.5
+     -
+     -
+     - 10,915
+   * - r03_placement_after_fixes
+     - fse_tile
+     - placement
+     - +6.1
+     - 0
+     - +12.1
+     -
+     -
+     - 8,668
+   * - r04_first_route
+     - fse_lane
+     - final (ECO)
+     - -27.5
+     - -6,281
+     - 0.0
+     - 181
+     - 0
+     - 11,483
+   * - r04_first_route
+     - fse_front
+     - final
+     - -119.3
+     - -17,281
+     - +0.4
+     - 9
+     - 0
+     - 11,493
+   * - r04_first_route
+     - fse_tile
+     - final (ECO)
+     - +1.6
+     - 0
+     - +9.8
+     - 11
+     - 0
+     - 9,923
+
+Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
+ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
