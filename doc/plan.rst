@@ -636,12 +636,15 @@ Tile ports. The outside delays are fixed, and the inside gets what is left.
 In func, ``scan_en`` is held at 0 by case analysis, and the scan ports carry no functional data.
 
 Partition ports. Every partition port is registered inside its partition, so the inside of a port needs only the
-flop's own timing and a short port wire. We give the inside 130 ps at an input (port buffer, wire and the scan flop's
-setup, about 40 ps at the slow corner) and 150 ps at an output (clock to QN, 55 to 90 ps, the inverter, a buffer and
-wire). The top's hop, one cycle of wire up to about 360 um between two port registers, gets the rest:
-808 - 130 - 150 = 528 ps, which also covers the skew between the two partitions' port registers. A buffered 360 um
-wire takes about 200 ps at the slow corner. The first placement of the front end, at 90 and 110 ps inside, missed its
-port paths by up to 48 ps. The budgets follow from that split:
+flop's own timing and a short port wire. At an output we give the inside 150 ps (clock to QN, 55 to 90 ps, the
+inverter, a buffer and wire). At an input the minimum delay is 0 (below), so hold repair puts two to five buffers
+between the pin and the port register, 45 to 110 ps at the slow corner, besides the port buffer, the wire and the scan
+flop's setup (about 40 ps). The first budget of 130 ps at an input could not hold them, and the routed lane missed
+its input paths by up to 28 ps, so an input keeps 208 ps inside. The top's hop, one cycle of wire up to about 360 um
+between two port registers, gets the rest: 808 - 208 - 150 = 450 ps, which also covers the skew between the two
+partitions' port registers. A buffered 360 um wire takes about 200 ps at the slow corner, and at the top's placement
+with 528 ps given to the hop the longest hops had +166 and +249 ps of slack. They need at most 528 - 166 = 362 ps, so
+450 ps leaves them 88 ps. The budgets follow from that split:
 
 .. list-table::
    :header-rows: 1
@@ -654,9 +657,9 @@ port paths by up to 48 ps. The budgets follow from that split:
      - Inside
    * - ``fse_front``: ``in_*``, ``wb_*``, ``rst_n``
      - func
-     - 0, 678 ps
+     - 0, 600 ps
      -
-     - 130 ps
+     - 208 ps
    * - ``fse_front``: ``in_ready``, ``cmd_*``
      - func
      -
@@ -664,9 +667,9 @@ port paths by up to 48 ps. The budgets follow from that split:
      - 150 ps
    * - ``fse_lane`` (all four placements): ``cmd_*``, ``lane_id``, ``rst_n``
      - func
-     - 0, 678 ps
+     - 0, 600 ps
      -
-     - 130 ps
+     - 208 ps
    * - ``fse_lane`` (all four placements): ``rsp_*``
      - func
      -
@@ -683,11 +686,19 @@ port paths by up to 48 ps. The budgets follow from that split:
      - 0, 400 ps
      - 408 ps
 
-The input budget is 150 + 528 = 678 ps and the output budget 528 + 130 = 658 ps. One set serves every lane port in all
+The input budget is 150 + 450 = 600 ps and the output budget 450 + 208 = 658 ps. One set serves every lane port in all
 four placements, because the pin assignment and the hop budget are the same for all of them. ``lane_id`` is tied at
 the top but is registered and timed like any input. The scan ports run straight to the tile's south pins, with up to
 400 ps of top wire between. In func, where scan carries no data, the tile's scan ports keep nothing outside, so a
 partition's scan port keeps 400 ps.
+
+Minimum delays. The earliest that a partition input can change is the launching port register's clock to QN at the
+fast corner (about 29 ps with the early derate), its inverter and port buffer (about 13 ps) and the shortest hop
+(under 3 ps, where the front end's command pins face the west lanes across the 12 um channel), less the skew between
+the two partitions' port registers. Sign-off holds a partition's port registers within 5% of the period of its mean
+arrival, 41.6 ps, so the derived minimum is 29 + 13 + 3 - 41.6 = 3.4 ps. At the last top, the shortest hop's data
+reached the lane's pins 7 ps after the lane's mean arrival at the fast corner. Neither figure is worth a constraint,
+so every minimum input and output delay stays 0, and the hold buffers at the inputs stay inside the 208 ps.
 
 Link slack. A receiver that lowers its ready at edge t can still get the beats that land at edges t, t+1 and t+2: the
 ready reaches the sender's register at t+1, and the beats loaded at t and t+1 take one more cycle on the wire. The

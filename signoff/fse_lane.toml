@@ -50,7 +50,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.678]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.658]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

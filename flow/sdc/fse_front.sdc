@@ -38,10 +38,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered inside, so the inside keeps 130 ps at an input (buffer, wire and the scan
-# flop's setup of about 40 ps) and 150 ps at an output (clock to QN, inverter, buffer and wire). The
-# top's hop between two port registers, up to about 360 um of wire and the skew between them, gets
-# the other 528 ps of the 808.
+# Every port is registered inside, so the inside keeps 208 ps at an input (port buffer, the hold
+# buffers that a zero minimum delay brings, wire and the scan flop's setup) and 150 ps at an output
+# (clock to QN, inverter, buffer and wire). The top's hop between two port registers, up to about
+# 360 um of wire and the skew between them, gets the other 450 ps of the 808.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_in* scan_en}]
@@ -50,7 +50,7 @@ set data_inputs [delete_from_list [all_inputs -no_clocks] $scan_inputs]
 set data_outputs [delete_from_list [all_outputs] $scan_outputs]
 
 # data ports
-set_input_delay {*}$outside -max 678 $data_inputs
+set_input_delay {*}$outside -max 600 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 658 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
