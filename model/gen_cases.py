@@ -17,6 +17,7 @@ from fse_model import (  # noqa: E402
 TT_XOR3 = 0x9696
 XOR_TABLES = {1: TT_COPY0, 2: TT_XOR2, 3: TT_XOR3, 4: TT_XOR4}
 GENERATOR = "model/gen_cases.py"
+SETTLED = 20
 
 
 class Case:
@@ -32,10 +33,13 @@ class Case:
         self.gate_merged = {}
         self.gate_blocks = {}
         self.phases = []
+        self.events = 0
+        self.taken = {}
 
     # STIMULUS
     def event(self, word):
         self.items.append((CTRL_EVENT, word))
+        self.events += 1
         words = self.tile.event(word)
         self.results.extend(words)
         return words
@@ -45,6 +49,7 @@ class Case:
             used = (1 << len(fanins)) - 1
         before = [lane.merged for lane in self.tile.lanes]
         words = self.event(gate_word(gate, fanins, truth, used, sites, site_count, reserved))
+        self.taken[gate] = self.events
         result = decode_result(words[-1])
         result["merged"] = [lane.merged - count for lane, count in zip(self.tile.lanes, before)]
         self.gate_merged[len(self.items) - 1] = sum(result["merged"])
@@ -972,8 +977,12 @@ def ring_gates(case, rng, sources, targets, budget=3):
     banks = [[gate for gate in sources if gate & 3 == b] for b in range(4)]
     lengths = {gate: case.lengths(gate) for gate in sources}
     for gate in targets:
+        # Fanins come only from gates taken at least SETTLED events earlier, cycle starts included, so the
+        # scoreboard never holds the first gates of a ring behind the last ones of the ring before.
+        oldest = case.events + 1 - SETTLED
+        settled = [[source for source in bank if case.taken.get(source, oldest) <= oldest] for bank in banks]
         for _ in range(200):
-            fanins = [rng.choice(banks[b]) for b in range(4)]
+            fanins = [rng.choice(settled[b]) for b in range(4)]
             rng.shuffle(fanins)
             totals = [sum(lengths[f][l] for f in fanins) for l in range(LANES)]
             if max(totals) <= 8 - budget:

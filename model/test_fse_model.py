@@ -472,3 +472,19 @@ def test_dependent_distances():
         word = items[line][1]
         assert 1 <= nearest_fanin(items, line) < 20, line
         assert sorted(m.bits(word, 13 + 11 * k, 11) & 3 for k in range(4)) == [0, 1, 2, 3], line
+
+
+@pytest.mark.parametrize("phase", ["short_lists", "observe"])
+def test_workload_fanins_are_settled(phase):
+    items = m.read_stimulus(os.path.join(CASES, "workload.ev.hex"))
+    first, last = read_phases("workload")[phase][:2]
+    near = {}
+    for line in range(first, last + 1):
+        control, word = items[line]
+        if control != m.CTRL_EVENT or word & 3 != m.EV_GATE:
+            continue
+        assert sorted(m.bits(word, 13 + 11 * k, 11) & 3 for k in range(4)) == [0, 1, 2, 3], line
+        distance = nearest_fanin(items, line)
+        if distance is None or distance < 20:
+            near[line] = distance
+    assert not near, f"{len(near)} gates read a fanin fewer than 20 events back: {near}"
