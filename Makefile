@@ -6,7 +6,7 @@ RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
 BLACKBOXES_fse_tile := fse_lane fse_front
 MEASURE = /usr/bin/time -f "%e s %M kB" -a -o $(BUILD)/$*/runtime.txt
 
-.PHONY: synth floorplan power scan global stitch place cts groute route final views flow
+.PHONY: synth floorplan power scan global stitch place cts groute route eco final views flow
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -20,6 +20,7 @@ place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 groute: $(addprefix groute-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 views: $(addprefix views-,fse_lane fse_front)
 
@@ -85,11 +86,11 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb flow/scripts/grt.tcl $(STAGE_INPUTS)
 $(BUILD)/%/route.odb: $(BUILD)/%/groute.odb flow/scripts/drt.tcl $(STAGE_INPUTS)
 	$(call stage,drt)
 
-# The ECO works on the routed database in place of the route stage's, when its paths call for one.
+# The ECO repairs the routed database on extracted wires, and the final stage takes its database.
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/scripts/eco.tcl $(STAGE_INPUTS)
 	$(call stage,eco)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$(wildcard $$(@D)/eco.odb) flow/scripts/final.tcl $(STAGE_INPUTS)
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/scripts/final.tcl $(STAGE_INPUTS)
 	$(call stage,final)
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/scripts/image.tcl

@@ -22,5 +22,5 @@ proc drc_count {file} {
 
 # REPORTS ON EXTRACTED WIRES
 extract_parasitics -for_timing
-stage_reports route [dict create drc [drc_count $build/route_drc.rpt]]
+stage_reports route [dict create drc [drc_count $build/route_drc.rpt] unrouted_nets [unrouted_nets]]
 write_db $build/route.odb

@@ -23,5 +23,5 @@ close $channel
 
 # REPORTS
 extract_parasitics -for_timing
-stage_reports eco [dict create drc $drc]
+stage_reports eco [dict create drc $drc unrouted_nets [unrouted_nets]]
 write_db $build/eco.odb

@@ -1,8 +1,4 @@
-# The ECO's database stands in for the route's once it is newer.
-set input route.odb
-if {[file exists $::env(BUILD_DIR)/eco.odb] && [file mtime $::env(BUILD_DIR)/eco.odb] >= [file mtime $::env(BUILD_DIR)/route.odb]} {
-  set input eco.odb
-}
+set input eco.odb
 set corners {slow fast}
 source flow/scripts/open.tcl
 source flow/scripts/reports.tcl
@@ -41,7 +37,7 @@ write_verilog -remove_cells $physical $build/final.v
 extract_parasitics
 write_spef $build/final.spef
 read_spef $build/final.spef
-stage_reports final [dict create drc $drc]
+stage_reports final [dict create drc $drc unrouted_nets [unrouted_nets]]
 
 # GDS
 # The cells' layouts are the kit's, and the partitions' their own final GDS. The macros have no

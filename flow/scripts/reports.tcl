@@ -14,6 +14,21 @@ proc limit_violations {} {
   return [regexp -all {VIOLATED} $text]
 }
 
+# A signal net with two or more pins and no wire at all is unrouted.
+proc unrouted_nets {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc stage_reports {stage {figures {}}} {
   global build block dbu
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/${stage}_setup.rpt
@@ -44,6 +59,7 @@ proc stage_reports {stage {figures {}}} {
     limit_violations [limit_violations] \
     overflow na \
     drc na \
+    unrouted_nets na \
     cell_area_um2 [format %.1f $area] \
     cells $cells \
     buffers $buffers \
