@@ -6,7 +6,7 @@ RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
 BLACKBOXES_fse_tile := fse_lane fse_front
 MEASURE = /usr/bin/time -f "%e s %M kB" -a -o $(BUILD)/$*/runtime.txt
 
-.PHONY: synth floorplan power scan global stitch place cts groute route eco final views flow
+.PHONY: synth floorplan power scan global stitch place cts groute route eco final views flow picture
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -95,6 +95,15 @@ $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/scripts/final.tcl $(STAGE_INPUTS)
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/scripts/image.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(IMAGE_CMD) flow/scripts/image.tcl > $(BUILD)/$*/image.log 2>&1
+
+# PICTURE
+# The routed tile from its merged GDS, with the partitions framed and the macros filled, drawn by a
+# Python that has KLayout's modules.
+PYTHON_EXE ?= /opt/eda/bin/python3
+picture: $(BUILD)/fse_tile_routed.png
+
+$(BUILD)/fse_tile_routed.png: $(BUILD)/fse_tile/final.odb flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/fse_tile/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 900 fse_lane fse_front
 
 $(BUILD)/%/check.txt: $(BUILD)/%/placed.odb flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py $* $(BUILD)/$*/placed.def > $@.tmp && mv $@.tmp $@ || (cat $@.tmp; exit 1)
