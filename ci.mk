@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
-# Everything a landing must pass, from a clean checkout. The flow runs as far as FLOW_END at every level.
-FLOW_END ?= place
+# Everything a landing must pass, from a clean checkout. The flow runs at full size through
+# detailed routing, the ECO and the final stage at every level.
 CI_OUT := $(BUILD)/signoff
 SIGNOFF := signoff
 
-.PHONY: ci ci-checks-tests ci-sources ci-model ci-bench ci-partitions ci-flow ci-early ci-slack ci-eqcheck
+.PHONY: ci ci-checks-tests ci-sources ci-model ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-slack-selftest ci-eqcheck
 
-ci: ci-sources ci-model ci-checks-tests ci-bench ci-partitions ci-flow ci-early ci-slack ci-eqcheck
+ci: ci-sources ci-model ci-checks-tests ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-eqcheck
 	@echo "ci: every stage passed"
 
 ci-sources:
@@ -28,8 +28,12 @@ ci-partitions:
 	$(SIGNOFF) run signoff/fse_front.toml --only lock,design,bench --out $(CI_OUT)/ci_fse_front
 	$(SIGNOFF) run signoff/fse_lane.toml --only lock,design,bench --out $(CI_OUT)/ci_fse_lane
 
+# The placed stage of every level leaves its picture and floorplan check, and the early sign-off
+# runs read its DEF. The run time of the whole flow goes to flow_time.txt.
 ci-flow:
-	$(MAKE) $(FLOW_END)
+	@mkdir -p $(BUILD)
+	/usr/bin/time -f "%e s" -o $(BUILD)/flow_time.txt sh -c '$(MAKE) place && $(MAKE) flow'
+	@echo "flow: $$(cat $(BUILD)/flow_time.txt)"
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/fse_lane.toml --early $(BUILD)/fse_lane/placed.def --out $(CI_OUT)/early_fse_lane
@@ -37,9 +41,31 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/fse_tile.toml --early $(BUILD)/fse_tile/placed.def --out $(CI_OUT)/early_fse_tile
 
 ci-slack: ci-flow
-	python3 scripts/slack_check.py fse_lane placed setup
-	python3 scripts/slack_check.py fse_front placed setup
-	python3 scripts/slack_check.py fse_tile placed setup
+	python3 scripts/slack_check.py --build $(BUILD) fse_lane placed setup
+	python3 scripts/slack_check.py --build $(BUILD) fse_front placed setup
+	python3 scripts/slack_check.py --build $(BUILD) fse_tile placed setup
+
+# Setup, hold, router violations and unrouted nets of every level's final stage, each held to
+# none unless signoff/pending lists it. The self-test first feeds the check a bad stage, which
+# it must fail.
+ci-final: ci-flow ci-slack-selftest
+	python3 scripts/slack_check.py --build $(BUILD) fse_lane final setup hold drc unrouted
+	python3 scripts/slack_check.py --build $(BUILD) fse_front final setup hold drc unrouted
+	python3 scripts/slack_check.py --build $(BUILD) fse_tile final setup hold drc unrouted
+
+SELFTEST := $(BUILD)/slack-selftest
+ci-slack-selftest:
+	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/bad_level
+	printf '%s\n' '-3.0   slack (VIOLATED)' > $(SELFTEST)/bad_level/final_setup.rpt
+	printf '%s\n' '2.0   slack (MET)' > $(SELFTEST)/bad_level/final_hold.rpt
+	printf '%s\n' 'stage final' 'drc 4' 'unrouted_nets na' > $(SELFTEST)/bad_level/final.summary
+	python3 scripts/slack_check.py --build $(SELFTEST) bad_level final setup hold drc unrouted > $(SELFTEST)/result.txt; \
+	  test $$? -eq 1 || (echo "the final check passed a bad stage"; exit 1)
+	grep -q '^FAIL bad_level-final-setup' $(SELFTEST)/result.txt
+	grep -q '^PASS bad_level-final-hold' $(SELFTEST)/result.txt
+	grep -q '^FAIL bad_level-final-drc' $(SELFTEST)/result.txt
+	grep -q '^FAIL bad_level-final-unrouted' $(SELFTEST)/result.txt
+	@echo "final check: fails the bad stage as it must"
 
 ci-eqcheck: ci-flow
 	$(MAKE) eqcheck-fse_lane eqcheck-fse_front eqcheck-fse_tile
