@@ -28,9 +28,10 @@ module fse_front_input
   localparam int READY_LIMIT = DEPTH - LINK_SLACK - 3;
 
   // INPUT REGISTER
+  // The entry loads every cycle on the free clock, because a clock gate enable from in_valid
+  // cannot meet the port budget. Nothing reads the entry while entry_valid is 0.
   logic                  entry_valid;
   logic [ENTRY_BITS-1:0] entry;
-  logic                  entry_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,14 +41,7 @@ module fse_front_input
     end
   end
 
-  fse_clock_gate u_entry_gate (
-    .clk     (clk),
-    .en      (in_valid),
-    .scan_en (scan_en),
-    .gclk    (entry_gclk)
-  );
-
-  always_ff @(posedge entry_gclk) begin
+  always_ff @(posedge clk) begin
     entry <= {in_observe, in_kind, in_event[240:2]};
   end
 

@@ -31,9 +31,10 @@ module fse_front_writeback
 );
 
   // ANSWER REGISTER
+  // The locators load every cycle on the free clock, because a clock gate enable from wb_valid
+  // cannot meet the port budget. A lane queue reads a locator only with its valid bit.
   logic [3:0]  answer_valid;
   logic [87:0] answer_loc;
-  logic        answer_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,14 +44,7 @@ module fse_front_writeback
     end
   end
 
-  fse_clock_gate u_answer_gate (
-    .clk     (clk),
-    .en      (wb_valid != '0),
-    .scan_en (scan_en),
-    .gclk    (answer_gclk)
-  );
-
-  always_ff @(posedge answer_gclk) begin
+  always_ff @(posedge clk) begin
     answer_loc <= wb_loc;
   end
 
