@@ -1,0 +1,26 @@
+# FLAT TIMING
+# The whole tile with every level's routed netlist and parasitics, one router session for each mode
+# and corner. It reads the finals as the flow left them and never starts a flow stage.
+FLAT_INPUT ?= $(BUILD)
+FLAT_OUTPUT ?= $(BUILD)/fse_tile/flat
+FLAT_THREADS ?= 3
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+.PHONY: flat-timing
+
+flat-timing: THREADS = $(FLAT_THREADS)
+flat-timing:
+	@mkdir -p $(FLAT_OUTPUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing $$mode $$corner"; \
+	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_INPUT=$(FLAT_INPUT) FLAT_OUTPUT=$(FLAT_OUTPUT) \
+	      /usr/bin/time -f "%e s %M kB" -o $(FLAT_OUTPUT)/$${mode}_$${corner}.time \
+	      $(PNR_CMD) flow/scripts/flat_timing.tcl > $(FLAT_OUTPUT)/$${mode}_$${corner}.log 2>&1 \
+	      || { status=1; grep -E "^(missing input|Error|\[ERROR)|loaded nets have no parasitics" $(FLAT_OUTPUT)/$${mode}_$${corner}.log; }; \
+	  done; \
+	done; \
+	FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" python3 scripts/flat_compare.py $(FLAT_OUTPUT) $(FLAT_INPUT) || status=1; \
+	exit $$status
