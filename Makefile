@@ -137,4 +137,5 @@ $(BUILD)/fse_tile/4_global.odb: $(BUILD)/views/fse_lane.lib $(BUILD)/views/fse_f
 $(BUILD)/fse_tile/cts.odb: $(foreach corner,slow fast,$(BUILD)/views/fse_lane_$(corner).lib $(BUILD)/views/fse_front_$(corner).lib)
 $(BUILD)/fse_tile/final.odb: $$(wildcard $(BUILD)/fse_lane/final.gds $(BUILD)/fse_front/final.gds)
 include tools/checks.mk
+include tools/flat.mk
 include ci.mk
