@@ -10,12 +10,23 @@ whole RTL, twelve runs.
    figures: bench_cycles=15345 bench_gates_per_kcycle=981 bench_merged_per_kcycle=32000 bench_latency_cycles=20
    PASS  mutants      2 of 2 items passed, 1590 s
 
-Bench at cfc281f, RTL at d616010. The gate rate misses its goal of 1,000. Every lost cycle is the front end's
+Bench at cfc281f, RTL at d616010. The gate rate missed its goal of 1,000. Every lost cycle was the front end's
 scoreboard holding a gate whose fanin was taken fewer than 18 events earlier: after each cycle start in the short-list
 phase, the first gates of a ring read fanins only 6 to 19 events back, which the specification's one-gate-a-cycle
-condition rules out. A model of that interlock predicts the 58 lost cycles one for one, and a probe of the front end's
-scoreboard showed it busy for exactly those cycles. The cause lies in the vectors, and the generator is being changed
-to keep every fanin of those phases at least 20 events back. The merged rate meets 32,000 and the latency 20.
+condition rules out. A model of that interlock predicted the 58 lost cycles one for one, and a probe of the front end's
+scoreboard showed it busy for exactly those cycles. The cause lay in the vectors, not the RTL. The generator now draws
+every fanin of the short-list and observe phases from gates taken at least 20 events earlier, with a test that fails on
+a nearer one (1b563e6). The same bench then gave, with the RTL unchanged:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   FIGURE gates_per_kcycle 1000
+   FIGURE merged_per_kcycle 32000
+   FIGURE latency_cycles 20
+
+The same figures came out after the front end's port registers changed (55c1755). The observe phase still takes 1,028
+cycles for 1,026 events, two more than the rate allows, and the cause has not been looked into.
 
 Rates are steady-state rates at the east port, from the edge at which a phase's first result is taken to that of its
 last. Before that method, the window also counted the pipeline fill, and the same run read 981 and 31,995.
