@@ -23,6 +23,9 @@ set routing_layers M2-M6
 set clock_max_skew 30                ;# ps, the port registers' limit around the mean arrival
 set hold_margin 5                    ;# ps over the uncertainty, for flat timing at the top
 set scan_step 2                      ;# ps of clock arrival that one scan link may climb
+set scan_column 60.0                 ;# um, the width of a column that a chain walks through
+set port_early 10                    ;# ps before the mean from which an input register gets its own leaf buffer
+set port_buffer BUFx4f_ASAP7_75t_L
 
 # ROUTING
 set routing_adjustments {M2-M6 0.25}

@@ -113,15 +113,91 @@ foreach item $macro_clocks {
   puts [format "%s/%s on %s beside %s, whose registers are %.1f um away" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $name [$leaf_buffer getName] [expr {$best_distance / $dbu}]]
 }
+
+# INPUT REGISTERS AT THE MEAN ARRIVAL
+# Most registers hang behind clock gates, whose insertion sets the mean arrival, while the port
+# registers mostly hang on free leaves and come early, where sign-off holds them within 5% of the
+# period of the mean, and routing moved some by another 15 ps. The early input registers of each
+# leaf get a leaf buffer of their own, which brings them near the mean. Output registers stay early,
+# which their 150 ps inside can use.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+proc port_registers {net direction} {
+  set found {}
+  set todo [list $net]
+  set seen {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] != ($direction eq "OUTPUT")} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" && [$other isOutputSignal] != ($direction eq "OUTPUT")} {
+            lappend todo [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set ports_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getIoType] ne "INPUT" || [regexp {^(clk|scan_)} [$bterm getName]]} {
+    continue
+  }
+  foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
+    dict set ports_registers [$inst getName] $inst
+  }
+}
+set arrivals [dict get [::clock_arrival::sinks [lindex [all_clocks] 0]] slow]
+set mean [::clock_arrival::mean $arrivals]
+set early {}
+dict for {pin arrival} $arrivals {
+  set name [string map {\\ {}} [get_full_name [$pin instance]]]
+  if {[dict exists $ports_registers $name] && $arrival - $mean < -$port_early} {
+    set inst [dict get $ports_registers $name]
+    dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set port_buffers 0
+dict for {leaf members} $early {
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach inst $members {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / double($dbu * [llength $members])}]
+    set y [expr {$y + $inst_y / double($dbu * [llength $members])}]
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  insert_buffer -buffer_cell $port_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_port_[incr port_buffers] -net_name clknet_port_$port_buffers
+  [[[lindex $members 0] findITerm CLK] getNet] setSigType CLOCK
+}
+puts [format "mean clock arrival %.1f ps, %d of %d input registers early, on %d leaves that get a leaf buffer" \
+    $mean [llength [concat {*}[dict values $early]]] [dict size $ports_registers] $port_buffers]
 global_connect
 detailed_placement
 
 # SCAN ORDER BY CLOCK ARRIVAL
 # A chain link from a register to a later-clocked one misses hold in shift, and padding every such
-# link took about one hold buffer a register. Each chain keeps its registers but takes them leaf
-# by leaf of the clock tree, from the latest leaf to the earliest in steps of scan_step (nearest
-# first within a step), and in a serpentine of 5 um rows within a leaf. A link then never goes to
-# a register clocked more than a step later.
+# link took about one hold buffer a register. Each chain keeps its registers but takes them column
+# by column of scan_column um from west to east, so that no link crosses the die, and within a
+# column leaf by leaf of the clock tree, from the latest leaf to the earliest in steps of scan_step
+# (nearest first within a step), and in a serpentine of 5 um rows within a leaf. Only the one link
+# into each next column can go to a register clocked more than a step later.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Repair may have put buffers and inverter pairs on the chain ports and links, so the walk looks
@@ -210,9 +286,11 @@ foreach bterm [$block getBTerms] {
     }
     set members [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $serpentine]] { lindex $item 0 }]
     set row [expr {int($y / ($dbu * 5.0))}]
-    lappend keyed [list $members [expr {-int(floor($arrival / $scan_step))}] $row [expr {$row % 2 ? -$x : $x}]]
+    lappend keyed [list $members [expr {-int(floor($arrival / $scan_step))}] $row [expr {$row % 2 ? -$x : $x}] \
+        [expr {int($x / ($dbu * $scan_column))}]]
   }
-  set order [concat {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 3 $keyed]]] { lindex $item 0 }]]
+  set order [lsort -integer -index 4 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 3 $keyed]]]]
+  set order [concat {*}[lmap item $order { lindex $item 0 }]]
 
   # Only the SI pins and the pin that leads to scan_out move; the functional loads of QN stay.
   set previous $head
