@@ -19,6 +19,11 @@ vars = { SIGNOFF_MODE = "shift" }
 [[macro]]
 name = "fakeram_256x128"
 
+# The lanes' bitmaps, which the top's bench holds around the front end
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
