@@ -11,11 +11,79 @@ extract_parasitics -for_timing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/eco_before_hold.rpt
 
+# LATE LAUNCH REGISTERS
+# Clock gates sit high on the tree, about 70 ps before the mean arrival, and take 86 ps of setup at
+# the slow corner, so a register that feeds several gate enables through deep logic (the lane's
+# detection progress register) can miss by 15 ps while its own input has 36 ps to spare. A
+# register that starts a failing path, is clocked after the mean, and whose own inputs have the
+# slack to give takes its clock from the input of its leaf buffer instead. The two clock nets are
+# routed again before the repair, which then mends hold behind it.
+set arrivals [dict get [::clock_arrival::sinks [lindex [all_clocks] 0]] slow]
+set mean [::clock_arrival::mean $arrivals]
+set late {}
+dict for {pin arrival} $arrivals {
+  if {$arrival > $mean} {
+    dict set late [string map {\\ {}} [get_full_name [$pin instance]]] $arrival
+  }
+}
+set moved {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+  set name [string map {\\ {}} [get_full_name [[get_property $path startpoint] instance]]]
+  if {![dict exists $late $name] || [dict exists $moved $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set leaf_net [[$inst findITerm CLK] getNet]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set gain [expr {[dict get $late $name] - [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]}]
+  set input_slack 1e9
+  foreach data {D SI} {
+    set slack [get_property [get_pins $name/$data] slack_max]
+    if {$slack ne "" && $slack ne "INF"} {
+      set input_slack [expr {min($input_slack, $slack)}]
+    }
+  }
+  if {$input_slack >= $gain + $hold_margin} {
+    dict set moved $name [list $leaf_net $feed $gain]
+  }
+}
+if {[dict size $moved]} {
+  global_route -start_incremental
+  dict for {name item} $moved {
+    lassign $item leaf_net feed gain
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    foreach net [list $leaf_net $feed] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts [format "%s takes its clock from %s, %.1f ps earlier" $name [$feed getName] $gain]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $routing_layers -] end] \
+    -droute_time_limit $route_time_limit
+  extract_parasitics -for_timing
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Each round sizes or buffers the failing paths, places the changed cells, routes the touched nets
-# again and extracts them; a round that loses is taken back.
-repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_time_limit $route_time_limit]
+# again and extracts them; a round that loses is taken back. The last misses are narrow, so every
+# gain counts.
+repair_routed_timing -rounds $eco_rounds -more_rounds -all_gains -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $route_time_limit]
+
+# CHECK
 detailed_route -check_only -output_drc $build/eco_drc.rpt
 set channel [open $build/eco_drc.rpt]
 set drc [regexp -all -line {^\s*violation type} [read $channel]]
