@@ -43,12 +43,13 @@ stage = "layout"
 reason = "the scan chains are swapped in and stitched by location after the floorplan"
 
 # SCAN PINS IN FUNC AND THE CLOCK PIN
-# The scan pins carry no data in func, so nothing outside is counted there.
+# The scan pins keep the west edge's budget in func; the constraints leave the chain ends' paths to
+# scan_out untimed there, since the tester reads them only while shifting.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -53,11 +53,14 @@ set_output_delay {*}$outside -max 375 [get_ports {res_valid res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
 
 # south edge, scan
-# The scan ports carry no data in func, so they keep nothing outside there, and the chain ends inside
-# get the whole cycle.
-set scan_budget [expr {$mode eq "shift" ? 2500 : 0}]
+set scan_budget [expr {$mode eq "shift" ? 2500 : 330}]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$mode eq "func"} {
+  # The tester reads scan_out only while shifting, at 100 MHz, so in func the chain ends' paths to
+  # the south pins are never sampled at 1.2 GHz; shift mode times them.
+  set_false_path -to [get_ports scan_out*]
+}
