@@ -4,9 +4,9 @@
 CI_OUT := $(BUILD)/signoff
 SIGNOFF := signoff
 
-.PHONY: ci ci-checks-tests ci-sources ci-model ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-slack-selftest ci-eqcheck
+.PHONY: ci ci-netlist-checks ci-checks-tests ci-sources ci-model ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-slack-selftest ci-eqcheck
 
-ci: ci-sources ci-model ci-checks-tests ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-eqcheck
+ci: ci-sources ci-model ci-checks-tests ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-eqcheck ci-netlist-checks
 	@echo "ci: every stage passed"
 
 ci-sources:
@@ -22,7 +22,7 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-bench:
-	$(SIGNOFF) run signoff/fse_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_fse_tile
+	$(SIGNOFF) run signoff/fse_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_fse_tile
 
 ci-partitions:
 	$(SIGNOFF) run signoff/fse_front.toml --only lock,design,bench --out $(CI_OUT)/ci_fse_front
@@ -72,3 +72,7 @@ ci-eqcheck: ci-flow
 
 ci-checks-tests:
 	$(MAKE) test-checks
+
+# The four-state start of the RTL, a shift through every chain of the last netlists and their SLVT share.
+ci-netlist-checks: ci-flow
+	$(MAKE) fourstate scan-shift vt-share
