@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 LEVELS := fse_lane fse_front fse_tile
+CORNERS := slow typical fast
 BUILD ?= build
 RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
 BLACKBOXES_fse_tile := fse_lane fse_front
@@ -113,7 +114,6 @@ $(BUILD)/%/check.txt: $(BUILD)/%/placed.odb flow/scripts/check_floorplan.py
 # grid on. The top is placed against each partition's model from placement, and its clock tree
 # and everything after it against the routed partition's views, one session a corner (from its
 # global route while it is not routed).
-CORNERS := slow typical fast
 
 $(BUILD)/views/%.lef: $(BUILD)/%/2_power.odb flow/scripts/abstract.tcl $(STAGE_INPUTS)
 	@mkdir -p $(@D)
