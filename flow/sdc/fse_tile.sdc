@@ -63,4 +63,7 @@ if {$mode eq "func"} {
   # The tester reads scan_out only while shifting, at 100 MHz, so in func the chain ends' paths to
   # the south pins are never sampled at 1.2 GHz; shift mode times them.
   set_false_path -to [get_ports scan_out*]
+  # A chain's first flop takes scan_in only while scan_en is 1, which case analysis rules out in
+  # func; the scan flops' setup checks on their scan inputs do not follow scan_en, so they are cut.
+  set_false_path -from [get_ports scan_in*]
 }
