@@ -125,6 +125,42 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      - 11
      - 0
      - 9,923
+   * - r06_second_route_and_flat
+     - fse_lane
+     - final (ECO)
+     - -11.5
+     - -79.7
+     - +9.6
+     - 155
+     - 0
+     - 11,565
+   * - r06_second_route_and_flat
+     - fse_front
+     - final (ECO)
+     - +4.2
+     - 0
+     - +8.9
+     - 17
+     - 0
+     - 11,562
+   * - r06_second_route_and_flat
+     - fse_tile
+     - final (ECO)
+     - +19.6
+     - 0
+     - +7.0
+     - 164
+     - 0
+     - 9,903
+   * - r06_second_route_and_flat
+     - flat tile
+     - routed, extracted
+     - -11.5
+     - -247.9
+     - -4.0 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
