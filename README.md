@@ -43,7 +43,7 @@ the workload vectors of 1b563e6. The records in [runs/](runs/index.rst) give the
 - The lane misses setup by 11.5 ps after the ECO, and flat hold misses by 4.0 ps at the fast corner.
 - The outline is 2.4:1 instead of about 2:1.
 - The RTL is not frozen yet.
-- Found and not yet mended: the router leaves a few repair buffers without a load in each level; the workload's observe
+- Found and not yet mended: timing repair leaves a few buffers without a load in each level; the workload's observe
   phase takes two cycles more than its 1,026 events; one mutant in the detection packing survives because no input
   can reach it.
 
