@@ -161,6 +161,42 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r07_clean_checkout_ci
+     - fse_lane
+     - final (ECO)
+     - -11.5
+     - -79.7
+     - +9.6
+     - 155
+     - 0
+     - 11,565
+   * - r07_clean_checkout_ci
+     - fse_front
+     - final (ECO)
+     - +4.2
+     - 0
+     - +8.9
+     - 17
+     - 0
+     - 11,562
+   * - r07_clean_checkout_ci
+     - fse_tile
+     - final (ECO)
+     - +6.8
+     - 0
+     - +8.3
+     -
+     - 0
+     - 10,109
+   * - r07_clean_checkout_ci
+     - flat tile
+     - routed, extracted
+     - -26.3
+     - -701.8
+     - -11.3 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.

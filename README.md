@@ -14,9 +14,9 @@ below gives each target with its latest figure; `signoff/pending` lists every op
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane -11.5 ps, front end +4.2 ps, top +19.6 ps; flat -11.5 ps | flow final stage and `make flat-timing`, runs r06 | open |
-| Hold, 8 ps uncertainty | slack at least 0 | lane +9.6 ps, front end +8.9 ps, top +7.0 ps; flat -4.0 ps at FF | as above | open (flat) |
-| Scan shift at 100 MHz | slack at least 0 | flat setup +6,684 ps, hold +18.0 ps (SS) and -4.0 ps (FF) | `make flat-timing`, r06 | open (hold) |
+| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane -11.5 ps, front end +4.2 ps, top +6.8 ps; flat -26.3 ps | flow final stage and `make flat-timing`, run r07 | open |
+| Hold, 8 ps uncertainty | slack at least 0 | lane +9.6 ps, front end +8.9 ps, top +8.3 ps; flat -11.3 ps at FF | as above | open (flat) |
+| Scan shift at 100 MHz | slack at least 0 | flat setup +5,937 ps, hold -1.9 ps (SS) and -11.3 ps (FF) | `make flat-timing`, r07 | open (hold) |
 | Latency, west to east | at most 20 cycles | 20 | bench, workload run | met |
 | Gate rate, short lists | 1,000 a kilocycle | 1,000 | bench, workload run | met |
 | Merged entries, long lists | 32,000 a kilocycle | 32,000 | bench, workload run | met |
@@ -32,15 +32,16 @@ below gives each target with its latest figure; `signoff/pending` lists every op
 | Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, run r05 | met |
 | Sign-off | SIGNOFF PASS at every level | no whole run yet | | open |
 
-Figures come from commit 1ab9fe7 and the flow run before it (scripts at 3b7fbf4, RTL at 55c1755); the bench figures from
-the workload vectors of 1b563e6. The records in [runs/](runs/index.rst) give the details.
+Level figures come from a run of `make ci` on a clean checkout of 1ab9fe7; the flat figures from the finals of that run; the bench figures from the workload vectors of 1b563e6. Placed setup
+at the slow corner in that run: lane +30.6 ps, front end +28.7 ps, top +17.4 ps. The records in [runs/](runs/index.rst) give the details.
 
 ## Open work
 
 - No whole `signoff run` has been made at any level yet, so IR drop, power, antennas, DRC, LVS, gate-level simulation,
   equivalence and structure have no sign-off figure. The project's own equivalence proof, four-state start, scan
   shift and SLVT share pass on the placed netlists.
-- The lane misses setup by 11.5 ps after the ECO, and flat hold misses by 4.0 ps at the fast corner.
+- The lane misses setup by 11.5 ps after the ECO. Flat timing misses at the tile's own ports (setup -26.3 ps, hold
+  -11.3 ps), because flat the port budgets count from the mean arrival over every register of the tile.
 - The outline is 2.4:1 instead of about 2:1.
 - The RTL is not frozen yet.
 - Found and not yet mended: timing repair leaves a few buffers without a load in each level; the workload's observe
