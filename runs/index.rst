@@ -185,7 +185,7 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      - +6.8
      - 0
      - +8.3
-     -
+     - 1,006
      - 0
      - 10,109
    * - r07_clean_checkout_ci
