@@ -46,7 +46,9 @@ level from the RTL: the flow part took 1,163 s, and the mutant check 1,260 s.
      - 59,578
 
 The lane and the front end came out equal to the digit with the run of r06, at the same thread count. The tile
-differs, since its constraints changed in between (the scan pins' paths cut in func).
+differs, since its constraints changed in between (the scan pins' paths cut in func). Its global route had 1,006
+edges over their reduced capacity, against 164 in r06, and detailed routing still left no marker; the congestion map
+has not been read yet.
 
 Flat timing of these finals (``make flat-timing``, every loaded driver annotated):
 
