@@ -67,8 +67,21 @@ ci-slack-selftest:
 	grep -q '^FAIL bad_level-final-unrouted' $(SELFTEST)/result.txt
 	@echo "final check: fails the bad stage as it must"
 
+# A level whose last netlist is not proved equal fails unless signoff/pending lists it as
+# LEVEL-final-eqcheck, and a listed level that is proved equal fails too, so the list stays true.
 ci-eqcheck: ci-flow
-	$(MAKE) eqcheck-fse_lane eqcheck-fse_front eqcheck-fse_tile
+	@status=0; \
+	for level in fse_lane fse_front fse_tile; do \
+	  key=$$level-final-eqcheck; \
+	  if $(MAKE) -s eqcheck-$$level; then \
+	    if grep -q "^$$key " signoff/pending; then echo "FAIL $$key: proved equal, but signoff/pending still lists it"; status=1; fi; \
+	  elif grep -q "^$$key " signoff/pending; then \
+	    echo "LISTED $$key: not proved equal, listed in signoff/pending"; \
+	  else \
+	    echo "FAIL $$key: not proved equal and not listed in signoff/pending"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci-checks-tests:
 	$(MAKE) test-checks

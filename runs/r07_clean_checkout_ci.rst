@@ -68,3 +68,17 @@ The flat misses are at the tile's own ports: ``u_output.res_data`` to the ``res_
 every register of the tile, partitions included, where the top alone counts over its own registers, so the east and
 west registers sit further from the reference. The worst path across a partition boundary has +13.5 ps. The next step
 is to balance the top's port registers against the flat mean, or to keep that much margin at the top's ports.
+
+The equivalence check failed on the front end's final netlist (the lane's and the top's passed):
+
+.. code-block:: text
+
+   FAIL fse_front: exit 1 after 147 s, Verdict: NOT-EQUIVALENT (exit 1)
+   Found difference for PO: cmd_sites[105] (index 0)
+   suspect: output7355 (BUFx6f_ASAP7_75t_SL) net cmd_sites[105], may have to be the complement of the golden's cmd_loc[197]
+
+The front end's placed netlist of the same run proved equal in 43 s. Reading the databases stage by stage showed that
+from the clock-tree stage on, ``output7355`` and ``output7095`` (the buffers of ``cmd_sites[105]`` and ``cmd_loc[197]``)
+both take ``net9158``, the input side of inverter ``_053969_``, where the placed netlist has ``net7355`` and ``net7095``.
+So ``cmd_loc[197]`` leaves inverted. The clock-tree stage reorders the scan chains and repairs timing; which of the two
+moved the pin is not found yet. The miss stands in ``signoff/pending``, and CI holds it there.
