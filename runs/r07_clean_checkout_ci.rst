@@ -80,5 +80,5 @@ The equivalence check failed on the front end's final netlist (the lane's and th
 The front end's placed netlist of the same run proved equal in 43 s. Reading the databases stage by stage showed that
 from the clock-tree stage on, ``output7355`` and ``output7095`` (the buffers of ``cmd_sites[105]`` and ``cmd_loc[197]``)
 both take ``net9158``, the input side of inverter ``_053969_``, where the placed netlist has ``net7355`` and ``net7095``.
-So ``cmd_loc[197]`` leaves inverted. The clock-tree stage reorders the scan chains and repairs timing; which of the two
+So ``cmd_sites[105]`` carries a value of the ``cmd_loc[197]`` path instead of its own. The clock-tree stage reorders the scan chains and repairs timing; which of the two
 moved the pin is not found yet. The miss stands in ``signoff/pending``, and CI holds it there.

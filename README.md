@@ -30,7 +30,7 @@ below gives each target with its latest figure; `signoff/pending` lists every op
 | Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,941, 51,962, 36,710 | run r01 | met |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage` | met |
 | Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, run r05 | met |
-| Equivalence of the last netlists | proved at every level | lane and top proved; front end not equal (one output inverted) | `make eqcheck-LEVEL`, run r07 | open |
+| Equivalence of the last netlists | proved at every level | lane and top proved; front end not equal (`cmd_sites[105]` wrong) | `make eqcheck-LEVEL`, run r07 | open |
 | Sign-off | SIGNOFF PASS at every level | no whole run yet | | open |
 
 Level figures come from a run of `make ci` on a clean checkout of 1ab9fe7; the flat figures from the finals of that run; the bench figures from the workload vectors of 1b563e6. Placed setup
@@ -41,8 +41,9 @@ at the slow corner in that run: lane +30.6 ps, front end +28.7 ps, top +17.4 ps.
 - No whole `signoff run` has been made at any level yet, so IR drop, power, antennas, DRC, LVS, gate-level simulation,
   equivalence and structure have no sign-off figure. The project's four-state start, scan shift and SLVT share pass on the
   last netlists.
-- The front end's routed netlist is not equal to its RTL: from the clock-tree stage on, the output buffer of
-  `cmd_loc[197]` is fed from the inverted side of an inverter, so that bit leaves inverted. Its placed netlist, and the
+- The front end's routed netlist is not equal to its RTL: from the clock-tree stage on, the output buffers of
+  `cmd_sites[105]` and `cmd_loc[197]` both hang on one net, the input of an inverter, so `cmd_sites[105]` carries a
+  wrong value. Its placed netlist, and the
   lane's and the top's routed netlists, are proved equal. The cause in the clock-tree stage is not found yet, so the
   routed front end must not be used.
 - The lane misses setup by 11.5 ps after the ECO. Flat timing misses at the tile's own ports (setup -26.3 ps, hold
