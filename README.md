@@ -25,7 +25,7 @@ below gives each target with its latest figure; `signoff/pending` lists every op
 | Starting utilization | lane 62%, front end 60% | 62%, 60% | flow settings, floorplan check | met |
 | Channels between partitions | at most 12 um | all within 12 um | floorplan check | met |
 | Layers | partitions to M6, top to M7, power on M8 and M9 | as specified | floorplan check | met |
-| SLVT share | at most 35% of cells | 10.3% of the whole tile, at most 13.1% at a level (placed netlists) | `make vt-share` | met |
+| SLVT share | at most 35% of cells | 15.8% of the whole tile, at most 17.8% at a level (routed netlists, run r07) | `make vt-share` | met |
 | Static IR drop | 0.5% in a partition, 2.5% at the top | not run | | open |
 | Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,941, 51,962, 36,710 | run r01 | met |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage` | met |
