@@ -22,15 +22,7 @@ close $channel
 # leaves out taps and fill.
 write_db $build/final.part.odb
 write_def $build/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/final.v
+write_verilog -remove_cells [physical_masters] $build/final.v
 
 # REPORTS ON EXTRACTED WIRES
 # The kit has one set of extraction rules, so one SPEF serves every corner.

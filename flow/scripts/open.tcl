@@ -63,3 +63,17 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform's clock wire is an average over all layers, but the tree runs on M5 and above.
 set_wire_rc -clock -layer M5
+
+# NETLISTS
+# Taps, fill and decap carry no logic, so written netlists leave them out.
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
