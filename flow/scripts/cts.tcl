@@ -260,11 +260,9 @@ foreach bterm [$block getBTerms] {
     lappend chain $inst
     set found [behind_buffers [[$inst findITerm QN] getNet] is_scan_input]
   }
-  set tail [behind_buffers [[[lindex $chain end] findITerm QN] getNet] is_scan_output]
-  if {![llength $tail]} {
+  if {![llength [behind_buffers [[[lindex $chain end] findITerm QN] getNet] is_scan_output]]} {
     error "the chain from [$bterm getName] breaks after [llength $chain] registers"
   }
-  set tail [lindex $tail 1]
 
   set groups {}
   foreach inst $chain {
@@ -292,16 +290,43 @@ foreach bterm [$block getBTerms] {
   set order [lsort -integer -index 4 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 3 $keyed]]]]
   set order [concat {*}[lmap item $order { lindex $item 0 }]]
 
-  # Only the SI pins and the pin that leads to scan_out move; the functional loads of QN stay.
+  # The last register stays last. Repair may have put its scan_out path behind a buffer that also
+  # drives functional loads, so moving that path to another register would change the function.
+  set last [lindex $chain end]
+  set order [lsearch -all -inline -exact -not $order $last]
+  lappend order $last
+
+  # Only the SI pins move; the functional loads of QN stay.
   set previous $head
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $tail connect $previous
   incr reordered
 }
 puts "$reordered scan chains in order of clock arrival"
+
+# Buffers that fed only the old links now drive nothing.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "$removed buffers without a load removed"
 
 # REPAIR ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, which the SDC reads from the tree.
