@@ -423,7 +423,40 @@ module fse_detect
     end
   end
 
-  assign head_marked = head_valid && (remaining & ~taken) == '0;
+  // MARK DECISION
+  // The head block is marked unless some bank meets a third word among its remaining entries and its pending
+  // register. It is written over pairs and triples of entries, because the first-word search above is too deep for
+  // the pop path. The assertion holds it to the write choice.
+  logic [MW-1:0] apart [MW];                        // two entries of one bank with different words
+  logic [MW-1:0] apart_pend;                        // an entry with another word than its bank's pending register
+  logic          third_word;
+
+  always_comb begin
+    for (int i = 0; i < MW; i++) begin
+      for (int j = 0; j < MW; j++) begin
+        apart[i][j] = kept_key[0][i][1:0] == kept_key[0][j][1:0] && kept_key[0][i][13:8] != kept_key[0][j][13:8];
+      end
+      apart_pend[i] = pend_valid[kept_key[0][i][1:0]] && pend_word[kept_key[0][i][1:0]] != kept_key[0][i][13:8];
+    end
+
+    third_word = 1'b0;
+    for (int i = 0; i < MW; i++) begin
+      for (int j = i + 1; j < MW; j++) begin
+        if (remaining[i] && remaining[j] && apart[i][j] && apart_pend[i] && apart_pend[j]) begin
+          third_word = 1'b1;
+        end
+        for (int k = j + 1; k < MW; k++) begin
+          if (remaining[i] && remaining[j] && remaining[k] && apart[i][j] && apart[i][k] && apart[j][k]) begin
+            third_word = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign head_marked = head_valid && !third_word;
+
+  mark_rule: assert property (@(posedge clk) disable iff (!rst_n) head_marked == (head_valid && (remaining & ~taken) == '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
