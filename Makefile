@@ -7,7 +7,7 @@ RTL ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv))
 BLACKBOXES_fse_tile := fse_lane fse_front
 MEASURE = /usr/bin/time -f "%e s %M kB" -a -o $(BUILD)/$*/runtime.txt
 
-.PHONY: synth floorplan power scan global stitch place cts groute route eco final views flow picture
+.PHONY: synth floorplan power scan global stitch place cts groute route eco final views flow picture handoff bumps signoff
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -136,6 +136,42 @@ $(BUILD)/fse_tile/1_floorplan.odb: $(BUILD)/views/fse_lane.lef $(BUILD)/views/fs
 $(BUILD)/fse_tile/4_global.odb: $(BUILD)/views/fse_lane.lib $(BUILD)/views/fse_front.lib
 $(BUILD)/fse_tile/cts.odb: $(foreach corner,slow fast,$(BUILD)/views/fse_lane_$(corner).lib $(BUILD)/views/fse_front_$(corner).lib)
 $(BUILD)/fse_tile/final.odb: $$(wildcard $(BUILD)/fse_lane/final.gds $(BUILD)/fse_front/final.gds)
+# HAND-OFF VIEWS
+# Every level's merged GDS, abstract, Liberty at each corner, netlist, SPEF and constraints in one
+# folder. The constraints serve both modes, chosen by SIGNOFF_MODE.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS = $(foreach level,$(LEVELS),$(BUILD)/views/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/views/$(level)_$(corner).lib))
+
+handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef flow/sdc/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  cp $(BUILD)/views/$$level.lef $(foreach corner,$(CORNERS),$(BUILD)/views/$${level}_$(corner).lib) $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@echo "hand-off views in $(HANDOFF)"
+
+# BUMPS
+# The tile's supply bumps for the drop analysis, as points on its M9 straps.
+bumps: $(BUILD)/fse_tile/placed.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(BUILD)/fse_tile/placed.def signoff/fse_tile.bumps.toml
+
+# SIGN-OFF
+# Every level from the RTL to GDS, then the command at each level, partitions first since the top
+# reads their runs, then the project's own checks and flat timing. Every step runs, and any miss
+# fails the target.
+signoff:
+	$(MAKE) place
+	$(MAKE) flow
+	$(MAKE) handoff
+	@status=0; \
+	for level in fse_lane fse_front fse_tile; do \
+	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
 include tools/checks.mk
 include tools/flat.mk
 include ci.mk

@@ -1,4 +1,4 @@
-include = "signoff/fse_tile.limits.toml"
+include = ["signoff/fse_tile.limits.toml", "signoff/fse_tile.bumps.toml"]
 design = "design.json"
 patience = 3
 
