@@ -224,9 +224,18 @@ module fse_assembly
   end
 
   // CHECKS
+  // The state is arbitrary until a reset has acted, so the checks start after the first one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A lane that sent words for the oldest gate must report detections for it.
   always_ff @(posedge clk) begin
-    if (rst_n && response_pop != 2'd0) begin
+    if (rst_n && reset_seen && response_pop != 2'd0) begin
       for (int l = 0; l < 4; l++) begin
         assert (!lane_done[l] || lane_window[(WINDOW*l)*LANE_FIELD_BITS + 12]);
       end

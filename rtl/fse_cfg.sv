@@ -244,8 +244,17 @@ module fse_cfg
   end
 
   // CHECKS
+  // The state is arbitrary until a reset has acted, so the checks start after the first one.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (credits <= CREDIT_BITS'(CREDITS));
       assert (read_credits <= READ_CREDIT_BITS'(READ_CREDITS));
     end

@@ -322,6 +322,16 @@ module fse_compact
     spare_data <= spare_valid ? first_data : second_data;
   end
 
-  spare_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(spare_valid && second_write));
+  // CHECKS
+  // The state is arbitrary until a reset has acted, so the checks start after the first one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  spare_overrun: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(spare_valid && second_write));
 
 endmodule

@@ -456,7 +456,17 @@ module fse_detect
 
   assign head_marked = head_valid && !third_word;
 
-  mark_rule: assert property (@(posedge clk) disable iff (!rst_n) head_marked == (head_valid && (remaining & ~taken) == '0));
+  // CHECKS
+  // The state is arbitrary until a reset has acted, so the checks start after the first one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  mark_rule: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_marked == (head_valid && (remaining & ~taken) == '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -77,8 +77,17 @@ module fse_res_output (
   end
 
   // CHECKS
+  // The state is arbitrary until a reset has acted, so the checks start after the first one.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(buffer_push && buffered == 2'd2 && !buffer_pop));
     end
   end

@@ -81,8 +81,17 @@ module fse_tile_fifo #(
   end
 
   // CHECKS
+  // The state is arbitrary until a reset has acted, so the checks start after the first one.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == COUNT_BITS'(DEPTH) && pop_count == 2'd0));
       assert (COUNT_BITS'(pop_count) <= count);
     end
