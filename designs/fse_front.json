@@ -70,6 +70,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+case=directed",
+      "+case=directed +seed=3 +ev_gaps=50 +res_random=1",
+      "+case=random +seed=3 +ev_gaps=20",
+      "+case=observe_detect +res_random=1 +seed=5",
+      "+case=backpressure +res_random=1 +seed=7",
+      "+case=cycles",
+      "+case=heap_overflow",
+      "+case=reset_traffic +seed=11",
+      "+case=reset_traffic +seed=7 +ev_gaps=10 +res_random=1",
+      "+case=campaigns",
+      "+case=dependent",
       "+case=workload +test=workload"
     ],
     "instance": "dut.u_front"

@@ -75,7 +75,7 @@ def main():
     for part, instance in (("fse_front", "dut.u_front"), ("fse_lane", "dut.u_lane0")):
         rest = [name for name in files_of("fse_tile", found) if name not in files_of(part, found) or name in PACKAGES]
         rest = [name for name in rest if name not in PACKAGES]
-        part_bench = dict(bench, files=rest + BENCH_FILES, instance=instance, plusargs=["+case=workload +test=workload"])
+        part_bench = dict(bench, files=rest + BENCH_FILES, instance=instance)
         outputs[f"designs/{part}.json"] = design(part, found, part_bench)
     for name, content in outputs.items():
         text = json.dumps(content, indent=2) + "\n"
