@@ -65,5 +65,16 @@ if {$mode eq "func"} {
   set_false_path -to [get_ports scan_out*]
   # A chain's first flop takes scan_in only while scan_en is 1, which case analysis rules out in
   # func; the scan flops' setup checks on their scan inputs do not follow scan_en, so they are cut.
-  set_false_path -from [get_ports scan_in*]
+  # Their hold checks stay, so that the flow repairs hold at the scan inputs.
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
+# FLAT HOLD MARGIN
+# Flat timing counts the budgets from the mean arrival over every register of the tile, and the
+# partitions' registers are clocked ahead of the top's, so some input paths into late top registers
+# need more hold than the top alone shows. The flow alone sets this margin; sign-off reads the budgets.
+if {[info exists ::port_hold_margin]} {
+  dict for {ports margin} $::port_hold_margin {
+    set_input_delay {*}$outside -min [expr {-$margin}] [get_ports $ports]
+  }
 }
