@@ -9,6 +9,7 @@ set pin_layers {M4 M6}
 set pdn_script pdn_block.tcl
 set supply_pin_layer M6
 set tap_distance 25
+set m5_strap_pitch 2.7              ;# um; the cells' rails reach an M5 strap within half of it
 
 # SCAN
 set scan_chains 4

@@ -8,12 +8,13 @@ set middle [expr {0.5 * $width}]
 set west_end [expr {0.44 * $width}]
 set writeback_end [expr {0.62 * $width}]
 
-# clock in the middle of the edge
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+# clock in the middle of the edge, between two strap pairs
+set clock_x [expr {0.3 + $m5_strap_pitch * (floor(($middle - 0.3) / $m5_strap_pitch) + 0.5) + 0.156}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
 
 set_io_pin_constraint -region bottom:0-$west_end -pin_names [get_ports {cmd_* lane_id*}]
 set_io_pin_constraint -region bottom:$west_end-$middle -pin_names [get_ports {rst_n scan_*}]
 set_io_pin_constraint -region bottom:$middle-$writeback_end -pin_names [get_ports {rsp_ready rsp_valid rsp_loc*}]
 set_io_pin_constraint -region bottom:$writeback_end-$width -pin_names [get_ports {rsp_gate* rsp_good* rsp_observe rsp_stale rsp_status* rsp_overflow rsp_det_*}]
 # M5 straps of pdn_block.tcl
-place_pins -hor_layers M4 -ver_layers $pin_layers {*}[strap_exclusions bottom 0.3 5.4 0.312 $width 0.2]
+place_pins -hor_layers M4 -ver_layers $pin_layers {*}[strap_exclusions bottom 0.3 $m5_strap_pitch 0.312 $width 0.2]
