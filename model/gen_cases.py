@@ -492,6 +492,32 @@ def case_observe_detect():
         result = case.gate(1070 + number, (gate + 4,), TT_COPY0)
         check(result["lanes"][0]["length"] == 24 and result["lanes"][0]["detected"], "21 detections, 3 unknowns")
     case.read(REG_STATUS)
+
+    # a bitmap write marks only the detected faults' bits of its word, from every slot of a block, in every bank
+    case.cycle()
+    case.gate(zero, truth=TT_ZERO)
+    for bank in range(4):
+        result = leaf(case, 1080 + bank, lane_faults(0, [0x36 << 8 | bit << 2 | bank for bit in range(8)]))
+        check(result["lanes"][0]["length"] == 8 and result["lanes"][0]["detected"], "a block of one word")
+    result = leaf(case, 1084, lane_faults(0, [0x36 << 8 | 47 << 2 | bank for bank in range(4)]))
+    check(result["lanes"][0]["detected"], "bit 47 of each word is still undetected")
+    result = case.gate(1300, (1084,), TT_COPY0)
+    check(result["lanes"][0]["length"] == 0, "and is marked in turn")
+
+    # a bank's second word marks only that bank's faults, though other banks' entries in any slot share the word,
+    # with the second word below the first and above it
+    checks = []
+    for bank in range(4):
+        others = [other for other in range(4) if other != bank]
+        for low, high, second, base in ((0x34, 0x35, 3, 16 + 2 * bank), (0x3A, 0x39, 60, 40 + 2 * bank)):
+            shared = [high << 8 | bit << 2 | other for bit in range(base, base + 2) for other in others]
+            faults = [low << 8 | 1 << 2 | bank, high << 8 | second << 2 | bank] + shared
+            result = leaf(case, 1085 + len(checks) // 8 % 8, lane_faults(0, faults))
+            check(result["lanes"][0]["length"] == 8, "two words in one bank beside six entries of the second word")
+            checks += [high << 8 | bit << 2 | bank for bit in range(base, base + 2)]
+    for start in range(0, len(checks), 8):
+        result = leaf(case, 1093 + start // 8, lane_faults(0, checks[start:start + 8]))
+        check(result["lanes"][0]["length"] == 8 and result["lanes"][0]["detected"], "the shared bits are undetected")
     return case
 
 
@@ -618,6 +644,25 @@ def case_cycles():
         result = case.gate(neighbours[number % len(neighbours)], targets[start:start + 4], TT_OR4)
         check(result["stale"] and sum(lane["length"] for lane in result["lanes"]) == 0, "stale beside a newer neighbour")
     case.read(REG_STATUS)
+
+    # Gates of even and then of odd bit parity are written, and a cycle later every gate is read, four of one parity
+    # an event. A gate number that differs in one bit has the other parity, so a flag set or read at a wrong gate
+    # turns up as a stale event of written gates or a current one of older gates.
+    for parity in range(2):
+        written = [gate for gate in range(GATES) if bin(gate).count("1") % 2 == parity]
+        older = [gate for gate in range(GATES) if bin(gate).count("1") % 2 != parity]
+        case.cycle()
+        for gate in written:
+            case.gate(gate, truth=TT_ZERO, sites=[site(0xA000 + 0x800 * parity + gate, 0, 1)])
+        case.cycle()
+        for start in range(0, len(written), 4):
+            fanins = written[start:start + 4]
+            result = case.gate(fanins[0], fanins, TT_OR4)
+            check(not result["stale"] and sum(lane["length"] for lane in result["lanes"]) == 4, "written last cycle")
+            fanins = older[start:start + 4]
+            result = case.gate(fanins[0], fanins, TT_OR4)
+            check(result["stale"], "written two or more cycles back")
+        case.read(REG_STATUS)
     return case
 
 
@@ -1116,10 +1161,11 @@ CASES = [
     ("observe_detect", case_observe_detect, "L1 (1024 detections in lane 0 beside a 1024-entry list in lane 1), "
                                             "O5, S5 (a detected fault whose bitmap word keeps losing), two bitmap "
                                             "words a bank in two blocks in a row in every lane, 13 detections held "
-                                            "ahead of a full beat"),
+                                            "ahead of a full beat, bitmap marks from every slot of a block, a "
+                                            "bank's second word beside other banks' entries of that word"),
     ("backpressure", case_backpressure, "L2 (run with random res_ready)"),
     ("cycles", case_cycles, "L4, S4 (late write-back across a cycle start), stale fanins two and three cycles back, "
-                            "age flags of every group of 32 gates"),
+                            "age flags of every group of 32 gates, age flags of every gate by bit parity"),
     ("heap_overflow", case_heap_overflow, "O1, overflow of short and long lists, recovery at the next cycle, heap "
                                           "writes beside reads of every copy near the end of a half"),
     ("reset_traffic", case_reset_traffic, "L3, L5, S2 (resets of 1, 3, 8 and 40 cycles in traffic), the last gate "
