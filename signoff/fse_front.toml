@@ -55,3 +55,8 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.658]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["in_event[0]", "in_event[1]"]
+reason = "the event word's kind field, which the top decodes and sends as in_kind; the port keeps the word's bit positions"
