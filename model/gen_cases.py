@@ -804,6 +804,17 @@ def case_reset_traffic():
     case.reset(1)
     campaign(1)
     case.read(REG_STATUS)
+
+    # a gate of every group of 32 is written as 1 before a reset, and four of them an event read X after it
+    marked = [32 * group + (7 * group + 3) % 32 for group in range(GATES // 32)]
+    for gate in marked:
+        case.gate(gate, truth=TT_ONE)
+    case.drain()
+    case.reset(3)
+    for start in range(0, len(marked), 4):
+        result = case.gate(marked[start], marked[start:start + 4], TT_OR4)
+        check(result["good"] == 2, "written before the reset")
+    case.read(REG_STATUS)
     return case
 
 
@@ -1169,7 +1180,8 @@ CASES = [
     ("heap_overflow", case_heap_overflow, "O1, overflow of short and long lists, recovery at the next cycle, heap "
                                           "writes beside reads of every copy near the end of a half"),
     ("reset_traffic", case_reset_traffic, "L3, L5, S2 (resets of 1, 3, 8 and 40 cycles in traffic), the last gate "
-                                          "before a reset read after it"),
+                                          "before a reset read after it, a gate of every group of 32 read after a "
+                                          "reset"),
     ("campaigns", case_campaigns, "S1 (campaign clear without reset behind a long list, old gates read as X), the "
                                   "last gate before a clear read long after it"),
     ("dependent", case_dependent, "B3 (dependent gate 20 events after its fanin), nearer dependents, bank "
