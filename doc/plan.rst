@@ -551,6 +551,54 @@ so their pins face the spine too and keep their west-to-east order. One pin assi
 Channels between partitions, other than the spine, hold no logic and are at most 12 um wide. The scan pins sit along
 the south edge below the front end's lower band and at the feet of the two channels, and ``clk`` at x 350.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived by the floorplan stage from the synthesized cell area of the frozen RTL (commit
+8f9847d, run r08) and the starting utilizations. Each partition's width is set by its macro row and its height by its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (um2)
+     - Macros (um2)
+     - Core at the starting utilization (um2)
+     - Width set by
+     - Outline (um)
+   * - ``fse_lane``
+     - 9,131.9
+     - 12,172.2
+     - 9,131.9 / 0.62 + 12,172.2 = 26,901.0
+     - four heap pairs of 47.44, two bitmap columns and a 14 um channel: 222.48
+     - 222.48 x 120.96
+   * - ``fse_front``
+     - 8,896.5
+     - 22,471.7
+     - 8,896.5 / 0.60 + 22,471.7 = 37,299.1
+     - four directory pairs: 189.81
+     - 189.81 x 220.05
+   * - ``fse_tile``
+     - 6,864.2 (own cells)
+     - partitions
+     - strips at 55%
+     - the partitions, the channels and the strips
+     - 709.51 x 295.11
+
+The lane's height is 26,901.0 / 222.48 = 120.9 um, rounded up to the row grid. This is 25 um less than the plan's
+146 um, because a lane synthesizes to about 9,100 um2 of cells where the plan allowed 12,370. The front end's area
+alone would give 196.5 um of height. Its logic band must also hold the 664 ``cmd_``, ``wb_`` and ``clk`` pins on its
+east edge at 0.15 um a pin on each of its two pin layers (51.8 um with the halos), so it is 2 x 84.0 + 51.8 um,
+rounded up to 220.05 um.
+
+The tile's height is two lane rows, the spine and the two edge margins: 2 x 120.96 + 50 + 2 x 1.5 = 294.92 um,
+rounded up to 295.11. The front end (220.05 um) fits within it. Its width is the west strip (16 um, its minimum), the
+front end (189.81), a channel (12), two lanes (222.48 each) with a channel between them (12), and the east strip. The
+east units take 5,633.8 um2 of cells, which at the top's 55% needs a strip of 34.7 um. That gives 709.51 x 295.11 um,
+or 2.40:1. The plan's 2:1 assumed 146 um lanes. A 2:1 tile at these utilizations would need lanes about 146 um tall,
+which at the measured area would start them at about 45%, so the outline keeps the starting utilizations and is
+2.40:1. The outline is frozen at these figures, and a later change of cell area above 2% moves it by the same rules.
+
 Spine
 ~~~~~
 
