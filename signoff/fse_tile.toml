@@ -82,3 +82,9 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# RESERVED EVENT BITS
+[[allow]]
+what = "unread_input"
+names = ["ev_data[241]", "ev_data[242]", "ev_data[243]", "ev_data[244]", "ev_data[245]", "ev_data[246]", "ev_data[247]", "ev_data[248]", "ev_data[249]", "ev_data[250]", "ev_data[251]", "ev_data[252]", "ev_data[253]", "ev_data[254]", "ev_data[255]"]
+reason = "bits 255:241 of an event word are reserved and ignored, as the interface description states (Event word, Gate event)"
