@@ -88,3 +88,12 @@ load_ff = 10
 what = "unread_input"
 names = ["ev_data[241]", "ev_data[242]", "ev_data[243]", "ev_data[244]", "ev_data[245]", "ev_data[246]", "ev_data[247]", "ev_data[248]", "ev_data[249]", "ev_data[250]", "ev_data[251]", "ev_data[252]", "ev_data[253]", "ev_data[254]", "ev_data[255]"]
 reason = "bits 255:241 of an event word are reserved and ignored, as the interface description states (Event word, Gate event)"
+
+# SCAN INPUTS IN FUNC
+# The equivalence proof holds scan_en at 0 and finds every output independent of scan_in there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_front.scan_in", "u_lane*.scan_in"]
+modes = ["func"]
+reason = "the partitions' scan inputs are read only while scan_en is 1, which func holds at 0, so scan_in is static in func; the constraints cut its setup paths there"
