@@ -11,13 +11,14 @@ Ordinary operation
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 30 7 22 18 18
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - O1
      - With one heap word for each list, 200 gates with one-entry lists in one simulated cycle fill the 128-word half
        at the 129th gate, with 128 of 1,024 entries used.
@@ -25,24 +26,28 @@ Ordinary operation
      - Lists are packed by entry into an open word kept in a register and rewritten whole. A short list never spans
        two words, and the locator carries a start offset.
      - Bench run heap_overflow: no overflow up to 1,024 entries, overflow at the next
+     - Passed in run r08 (bench run heap_overflow)
    * - O2
      - A merger that takes one block a cycle needs two cycles for four fanin lists of two entries each, so the tile
        reaches 500 gates per 1,000 cycles.
      - high
      - At a gate's first block a merger loads and merges the first blocks of both inputs in one cycle.
      - Bench run workload, short-list phase (gates per 1,000 cycles at least 1,000)
+     - Passed in run r08: 1,000 gates per 1,000 cycles
    * - O3
      - With the lane taken from fault bits 15:14, a campaign numbered from zero puts every fault in lane 0, giving 8
        merged entries a cycle and an early overflow.
      - medium
      - The lane is fault bits 1:0 and the lane number bits 15:2.
      - Bench run workload, long-list phase with faults numbered from zero (merged entries at least 32,000)
+     - Passed in run r08: 32,000 merged entries per 1,000 cycles
    * - O4
      - With one result word a gate, 100 observe gates in 1,000 take 100 more output cycles, so 909 gates per 1,000
        cycles.
      - medium
      - A result word carries up to three gate results when more are queued.
      - Bench run workload, phase with observe gates
+     - Passed in run r08: the observe phase takes 1,026 events in 1,028 cycles
    * - O5
      - Two detections in one bitmap bank, in different words, in one cycle meet at the single write port, and one bit
        is lost.
@@ -51,19 +56,21 @@ Ordinary operation
        a bank needs a further write while that register is full.
      - Bench run observe_detect: two detections in one bank and two words in one block, then later gates that each
        hold one of them and must drop it
+     - Passed in run r08 (bench run observe_detect)
 
 Limits, errors and mode changes
 -------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 30 7 22 18 18
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - L1
      - An observe gate with 1,000 detections. A shared result queue waits for a lane that waits for the queue, in
        either order of result and detection words, and the tile stops for good.
@@ -72,12 +79,14 @@ Limits, errors and mode changes
        sends each gate's detection words, lane by lane, and then its gate result.
      - Bench run observe_detect: a maximum-detection gate while another lane works through a long list, with
        ``res_ready`` toggling
+     - Passed in run r08 (bench run observe_detect)
    * - L2
      - With a registered ``res_ready``, the word of the cycle in which the receiver drops ready is lost and a later
        word is sent twice.
      - high
      - The ``res_ready`` pin drives the output register's hold in the same cycle, with a two-entry buffer behind it.
      - Bench run backpressure: random ``res_ready``, every word once and in order
+     - Passed in run r08 (bench run backpressure)
    * - L3
      - The bitmap survives reset. After a reset in mid-campaign, fault 0x0123 stays marked and is never reported
        again, and after power-up arbitrary faults are dropped.
@@ -86,6 +95,7 @@ Limits, errors and mode changes
        campaigns.
      - Bench runs reset_traffic, and the four-state simulation after reset, ``make fourstate`` (no unknown drop
        decision)
+     - Passed in run r08 (both reset_traffic runs, and ``make fourstate``)
    * - L4
      - A two-bit cycle stamp aliases. A list written in cycle 0 and read in cycle 5 looks one cycle old, and another
        gate's faults are merged without notice.
@@ -93,6 +103,7 @@ Limits, errors and mode changes
      - Two age flags for each gate in the front end (this cycle, last cycle), shifted at each cycle start and cleared
        by reset. A read that finds neither set is flagged stale.
      - Bench run cycles: a fanin last written three cycles earlier, with the stale flag expected
+     - Passed in run r08 (bench run cycles)
    * - L5
      - ``ev_ready`` comes from a register that is not yet in reset, so an event offered in the first cycle in which
        reset is sampled completes its handshake and is lost.
@@ -100,19 +111,21 @@ Limits, errors and mode changes
      - The ``ev_ready`` register is reset from the ``rst_n`` pin. An event taken at the edge that first samples reset
        is discarded, as the interface description states.
      - Bench run reset_traffic: ``ev_valid`` held through the reset edge and in the first cycle after reset
+     - Passed in run r08 (both reset_traffic runs)
 
 Budgets
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 30 7 22 18 18
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - B1
      - A front end 150 um wide with eight macros in a row leaves pair channels of 4 um for 534 pins and their hold
        buffers, where 10 to 16 um is needed.
@@ -120,13 +133,15 @@ Budgets
      - The front end is about 190 um wide with 14 um pair channels, about 245 um tall, centred on the spine.
      - Flow runs ``make place-fse_front``, whose floorplan check holds keep-outs, channels and pin sides, and
        ``make groute-fse_front``, which reports the congested cells of the global route
+     - Run r08: the floorplan check passes, and the global route has 52 edges over their reduced capacity, which detailed routing clears with no violation
    * - B2
      - A clock pin at the west edge leaves 255 to 320 ps of trunk to the east output registers. This is not a fault as
        stated, since the budgets count from the mean register arrival, but the long trunk costs OCV and skew.
      - low
      - ``clk`` enters at the middle of the south edge.
-     - Sign-off checks clocks (skew at port registers) and slack of ``fse_tile`` in both modes. No flat timing run
-       exists yet.
+     - Sign-off checks clocks (skew at port registers) and slack of ``fse_tile`` in both modes, and flat timing
+       (``make flat-timing``)
+     - Run r08: flat timing meets setup and hold in both modes at both corners (worst +1.6 ps, fast hold). The top's clocks check is in its sign-off record
    * - B3
      - Counted register by register, with the lane's input register and the site merge included, the latency was 22,
        and the write-back landed after a dependent gate's read.
@@ -136,6 +151,7 @@ Budgets
        which meets the bound with no spare stage, and its interlock still has two cycles to spare.
      - Bench run workload (latency at most 20), and bench run dependent: a dependent gate 20 cycles after its fanin
        with no interlock stall
+     - Passed in run r08: latency 20 cycles, and bench run dependent
    * - B4
      - An IR split of 1% in a partition and 2% in the top at about 1.4 W/mm2. With each bump as a single source point
        the top alone reads about 2.7%.
@@ -143,25 +159,28 @@ Budgets
      - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 50 um apart on each rail, each as
        points on the M9 straps under its pad.
      - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
+     - Run r08: the lane drops within 0.5% at its M6 pins; the other levels are in their sign-off records
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.
      - medium
      - Estimates of 60,000 a lane, 40,000 for the front end and 25,000 for the top. The width rule is replaced (S3).
      - Flow run ``make synth`` (cell count of each level) and sign-off check size at each level
+     - Run r08: 60,533 cells in a lane, 52,276 in the front end, 36,821 in the top; check size passes at the lane and the front end
 
 Second round
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 30 7 22 18 18
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - S1
      - Campaign leak. If CLEAR clears the valid bits at once, a gate issued just before it writes its entry back
        afterwards, so in the new campaign that gate reads valid with a list from the old one.
@@ -169,6 +188,7 @@ Second round
      - CLEAR waits in the front end until no gate is in flight, then clears the valid bits and age flags. Every gate
        then reads invalid (X, empty lists).
      - Bench run campaigns
+     - Passed in run r08 (bench run campaigns)
    * - S2
      - One-cycle reset. A pulse of one cycle resets each unit for one edge, and a unit whose reset arrives one register
        later sends a response, launched before its reset, into an assembly that is already out of reset.
@@ -176,6 +196,7 @@ Second round
      - The internal reset is stretched to 8 cycles, longer than the spread of reset arrival plus a hop, so every unit
        is in reset at once and every beat in flight is dropped.
      - Bench run reset_traffic (one-cycle pulses in traffic)
+     - Passed in run r08 (both reset_traffic runs)
    * - S3
      - Width rule. Taking the width nearer 290,000 cells picks 4 when width 8 counts 350,000 and width 4 counts
        233,000, though no level exceeds its ceiling. The tile then stops at 16 merged entries a cycle against the
@@ -183,6 +204,7 @@ Second round
      - medium
      - Width 8 is kept unless a level exceeds its locked cell ceiling or the sign-off machine's capacity.
      - Flow run ``make synth`` (cell count of each level) and sign-off check size
+     - Run r08: every level within its ceiling, so the width stays 8
    * - S4
      - Late write-back and age flags. With the flag set at write-back, a gate issued in cycle c whose write-back
        lands after the next cycle start looks written in cycle c+1. In cycle c+2 it still has its last flag, and a
@@ -190,6 +212,7 @@ Second round
      - high
      - The age flag is set at issue, in stream order with the cycle-start shift.
      - Bench run cycles
+     - Passed in run r08 (bench run cycles)
    * - S5
      - A detected fault whose bitmap word always loses. With a fixed priority in the block, a detected fault that
        always shares a block with a machine of its bank that needs another word is never dropped. It runs through its
@@ -198,3 +221,4 @@ Second round
      - Each bank's word is chosen from a cyclic start slot taken from a per-lane LFSR, stepped once for each merged
        block and seeded at reset and CLEAR. The exact rule is in the interface description, section Bitmap check.
      - Bench run observe_detect
+     - Passed in run r08 (bench run observe_detect)

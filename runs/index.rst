@@ -197,6 +197,42 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r08_first_signoff
+     - fse_lane
+     - final (ECO), signed off
+     - +0.6
+     - 0
+     - +10.3
+     - 437
+     - 0
+     - 11,372
+   * - r08_first_signoff
+     - fse_front
+     - final (ECO), signed off
+     - +0.4
+     - 0
+     - +10.7
+     - 52
+     - 0
+     - 11,614
+   * - r08_first_signoff
+     - fse_tile
+     - final (ECO)
+     - +15.2
+     - 0
+     - +6.7
+     - 1,002
+     - 0
+     - 9,910
+   * - r08_first_signoff
+     - flat tile
+     - routed, extracted
+     - +3.4
+     - 0
+     - +6.7 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.

@@ -66,10 +66,14 @@ and docutils. `build/` holds every generated file; it may be a link to a larger 
 | `make ci` | The test command: everything a landing must pass (see below). `.ci/run` installs the packages and calls it. |
 | `make synth`, `make place`, `make flow` | Synthesis, placement, and the whole flow to GDS at every level |
 | `make checks` | Equivalence, four-state start, scan shift through every chain, SLVT share |
+| `make flat-timing` | Flat timing of the whole tile with every level's netlist and parasitics, both modes, SS and FF |
+| `make handoff` | The hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC |
+| `make bumps` | Writes the tile's supply bumps for the drop analysis (`signoff/fse_tile.bumps.toml`) from its grid |
+| `make signoff` | Every level from the RTL to GDS, `signoff run` at each level (partitions first), the checks and flat timing |
 | `signoff run signoff/NAME.toml` | Sign-off of one level (`fse_lane`, `fse_front`, `fse_tile`) |
 
 `make ci` checks that the design descriptions and the generated vectors are up to date, runs the reference model's
-tests and the tests of the project's own check scripts, runs sign-off's `lock`, `design`, `bench` and `mutants` checks
+tests and the tests of the project's own check scripts, runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks
 on the tile and `lock`, `design`, `bench` on each partition, takes the flow at full size at every level, runs sign-off's
 early constraint check on each placed level, holds placed and routed slack, router DRC and unrouted nets to
 `signoff/pending`, and proves each level's last netlist equal to its RTL.
