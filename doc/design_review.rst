@@ -141,7 +141,8 @@ Budgets
      - ``clk`` enters at the middle of the south edge.
      - Sign-off checks clocks (skew at port registers) and slack of ``fse_tile`` in both modes, and flat timing
        (``make flat-timing``)
-     - Run r08: flat timing meets setup and hold in both modes at both corners (worst +1.6 ps, fast hold). The top's clocks check is in its sign-off record
+     - Run r08: the top's clocks check passes (port registers near their mean arrival at every corner), and flat
+       timing meets setup and hold in both modes at both corners (worst +3.4 ps setup, +6.7 ps hold)
    * - B3
      - Counted register by register, with the lane's input register and the site merge included, the latency was 22,
        and the write-back landed after a dependent gate's read.
@@ -159,7 +160,8 @@ Budgets
      - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 50 um apart on each rail, each as
        points on the M9 straps under its pad.
      - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
-     - Run r08: the lane drops within 0.5% at its M6 pins; the other levels are in their sign-off records
+     - Run r08: the lane drops 0.48% and the front end 0.31% (limit 0.5%); the tile drops 4.25% (VDD) and 4.27%
+       (VSS) from bumps 40 um apart against 2.5%, an open miss
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.

@@ -3,7 +3,7 @@ First whole sign-off runs at every level
 
 Every level was rebuilt from the RTL at eight threads and taken through a whole ``signoff run`` with ``--record``,
 partitions first. The partitions' figures come from the databases of commit 2303a7c (RTL 8f9847d, bench vectors
-76f56e3), and the tile's from 9686f27 with the configuration of the commit that follows this record's. The figures
+76f56e3), and the tile's from 9686f27 with the sign-off configuration of 0a5154c. The figures
 are in ``runs/signoff.csv``.
 
 .. code-block:: text
@@ -74,6 +74,27 @@ Mutants that still survive, and why no test catches them:
 - Not yet analysed: lane ``u_heap.write_way``, ``u_join.same``, ``u_merger.from_slot``, ``u_reader.continue_list``;
   front end ``g_group[38].valid_bits`` reset, ``u_way_table`` write compare of group 58 and three clock-gate enables.
 
+Tile
+----
+
+The tile's whole run (databases of 9686f27, configuration of 0a5154c) passed 27 checks, ``levels`` included, and
+failed two:
+
+.. code-block:: text
+
+   FAIL  ir           drop/VDD: 4.2511 % (at most 2.5), 29.8 mV at u_lane0 (329.064, 232.757)
+                      drop/VSS: 4.272 % (at most 2.5), 29.9 mV at u_lane2 (329.064, 62.547)
+   FAIL  drc          rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' at (390.89, 1.58) ...
+                      rule/M7.W.2: 645 of 'Max. horizontal width of M7 : 640nm' at (5.00, 140.91) ...
+   SIGNOFF FAIL fse_tile (not signed off): 27 passed; failed: ir, drc
+
+Setup at sign-off is +0.75 ps and hold +5.5 ps; the power of the workload is 505.6 mW. The M7 width markers sit at
+the via stacks from M6 to M9 under the M8 and M9 straps, whose pads follow the straps' width of 2.0 um. The deck ran
+on 426 of the die's 2,130 windows. Both misses stand in ``signoff/pending``. The runs before this one stopped on
+``ev_data[255:241]`` (read by nothing, since the interface reserves them) and on ``scan_in`` as an asynchronous input
+into the partitions in func; both are now listed with their reasons. One run was killed by the kernel for memory in
+its DRC step (about 30 GB) while a clean-checkout CI ran beside it.
+
 Tile grid and flat timing
 -------------------------
 
@@ -94,7 +115,7 @@ were tried:
    * - M9 straps of their own over the partitions
      - the grid builder stopped on the core grid's M6 channels (PDN-0179)
    * - 2.0 um every 20 um (now)
-     - routed clean; the drop is in the tile's sign-off record
+     - routed clean; drop 4.25% VDD, 4.27% VSS, worst at ``u_lane0`` and ``u_lane2``
 
 Flat timing (``make flat-timing``) of the final databases, every loaded driver annotated:
 
@@ -124,3 +145,11 @@ reordering reconnected the first pin on the path from a chain's old last registe
 end that pin was a repair buffer that also fed the inverter behind ``cmd_loc[197]``. The chain's last register now
 stays last and only scan inputs move (bdb4c46). The same change and a shallower mark decision in the detection stage
 took the lane's final setup from -11.5 to +0.6 ps (bdb14a5).
+
+Clean checkout
+--------------
+
+``.ci/run`` on a fresh clone of 8668504 with an empty HOME passed in 1,893 s (the flow part in 488 s). Its final
+stages gave the same figures to the digit as the runs above: setup +0.6, +0.4 and +15.2 ps, hold +10.3, +10.7 and
++6.7 ps, no router violation and no unrouted net, and every level's final netlist proved equal to its RTL.
+

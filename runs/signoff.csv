@@ -1,0 +1,49 @@
+name,figure,value
+fse_front,bench_cycles,15269
+fse_front,bench_gates_per_kcycle,1000
+fse_front,bench_latency_cycles,20
+fse_front,bench_merged_per_kcycle,32000
+fse_front,cell_area_um2,11614.1
+fse_front,core_area_um2,41767.7
+fse_front,die_area_um2,41767.7
+fse_front,excepted_endpoints,0
+fse_front,exceptions,2
+fse_front,hold_slack_ns,0.008645
+fse_front,period_ns,0.833
+fse_front,power_mw,111.832
+fse_front,setup_slack_ns,0.004813
+fse_front,synth_cells,52260
+fse_front,timed_endpoints,77444
+fse_front,wire_length_um,633205
+fse_lane,bench_cycles,15269
+fse_lane,bench_gates_per_kcycle,1000
+fse_lane,bench_latency_cycles,20
+fse_lane,bench_merged_per_kcycle,32000
+fse_lane,cell_area_um2,11371.9
+fse_lane,core_area_um2,26911.2
+fse_lane,die_area_um2,26911.2
+fse_lane,excepted_endpoints,0
+fse_lane,exceptions,2
+fse_lane,hold_slack_ns,0.009434
+fse_lane,period_ns,0.833
+fse_lane,power_mw,96.9537
+fse_lane,setup_slack_ns,0.018763
+fse_lane,synth_cells,60521
+fse_lane,timed_endpoints,62298
+fse_lane,wire_length_um,564297
+fse_tile,bench_cycles,15269
+fse_tile,bench_gates_per_kcycle,1000
+fse_tile,bench_latency_cycles,20
+fse_tile,bench_merged_per_kcycle,32000
+fse_tile,cell_area_um2,9910.43
+fse_tile,core_area_um2,209382
+fse_tile,die_area_um2,209382
+fse_tile,excepted_endpoints,48
+fse_tile,exceptions,4
+fse_tile,hold_slack_ns,0.005483
+fse_tile,period_ns,0.833
+fse_tile,power_mw,505.559
+fse_tile,setup_slack_ns,0.00075
+fse_tile,synth_cells,36816
+fse_tile,timed_endpoints,62534
+fse_tile,wire_length_um,797321
