@@ -36,5 +36,8 @@ set routing_adjustments {M2-M6 0.25}
 set route_time_limit 1500             ;# s of detailed routing, within the half hour of a command
 set eco_rounds 3
 # Sign-off read -2.1 ps of hold at FF from in_event to u_input.entry (5 endpoints) in run r09, where
-# the flow read +5.3 ps.
+# the flow read +5.3 ps, and -1.6 ps at one of them in run r10, where the flow read +7.7 ps.
 set eco_hold_margin 12
+set eco_input_hold_margin 12        ;# ps at the data inputs, with the buffer below
+set input_hold_setup 30              ;# ps of setup that an input register needs to take it
+set input_hold_buffer BUFx2_ASAP7_75t_L

@@ -92,6 +92,42 @@ if {[info exists eco_hold_margin]} {
 repair_routed_timing -rounds $eco_rounds -more_rounds -all_gains -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $route_time_limit]
 
+# INPUT HOLD
+# An input's minimum delay counts from the register nearest the mean arrival, and sign-off's own
+# extraction can pick another register than the flow's, a few ps earlier at FF. A level may keep a
+# hold margin at its data inputs alone (eco_input_hold_margin): an input register below it that has
+# setup to spare gets one buffer in front of its D pin, and only that net is routed again.
+if {[info exists eco_input_hold_margin]} {
+  set data_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_in* scan_en}]]
+  set short {}
+  foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_input_hold_margin] {
+    set pin [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup > $input_hold_setup} {
+      lappend short $pin
+    }
+  }
+  set input_buffers 0
+  if {[llength $short]} {
+    global_route -start_incremental
+    foreach pin $short {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $input_hold_buffer -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name input_hold_[incr input_buffers] -net_name input_hold_net_$input_buffers
+      puts [format "%s: hold %.1f ps, setup %.1f ps, one buffer in front" [get_full_name $pin] \
+        [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $routing_layers -] end] \
+      -droute_time_limit $route_time_limit
+    extract_parasitics -for_timing
+  }
+}
+
 # CHECK
 detailed_route -check_only -output_drc $build/eco_drc.rpt
 set channel [open $build/eco_drc.rpt]
