@@ -36,3 +36,8 @@ export PLATFORM_DIR LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MACRO_LIB_FILES T
 SYNTH_CMD = $(SYNTH) tools/synth.tcl
 PNR_CMD = $(PNR) -threads $(THREADS) -exit
 IMAGE_CMD = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# LAYOUT HOOKS
+# The layout scripts reach the router's own commands and options only through these procs.
+LAYOUT_HOOKS := tools/layout.tcl
+export LAYOUT_HOOKS
