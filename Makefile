@@ -55,7 +55,7 @@ $(BUILD)/%/synth.v: $(RTL) flow/sdc/%.sdc tools/synth.tcl tools/tools.mk
 # LAYOUT
 # Each stage reads the database of the stage before and writes its own, so make restarts a level
 # from the first stage whose script, settings or inputs changed.
-STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/reports.tcl flow/config/%.tcl flow/sdc/%.sdc tools/tools.mk
+STAGE_INPUTS = flow/scripts/open.tcl flow/scripts/reports.tcl flow/config/%.tcl flow/sdc/%.sdc tools/tools.mk $(LAYOUT_HOOKS)
 stage = @echo "$(1) $*" >> $(BUILD)/$*/runtime.txt; \
   LEVEL=$* BUILD_DIR=$(BUILD)/$* $(MEASURE) $(PNR_CMD) flow/scripts/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 \
   || (tail -30 $(BUILD)/$*/$(1).log; exit 1)

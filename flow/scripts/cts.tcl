@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 puts "[llength $macro_clocks] macro clock pins off the tree"
 
 # TREE
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew
 
 # Each macro pin gets a leaf buffer of its own, a twin of the leaf buffer whose registers lie
 # nearest to it (clock gates are early and do not count), fed from the same net and placed at the
@@ -245,7 +245,7 @@ if {[info exists partitions]} {
   # closer, though the routed clock pins still came 10 to 15 ps earlier than it foretold, so the
   # partitions stay somewhat early. It serves the chains alone, and the platform's values come back
   # after them, since repair on it ended 10 ps worse after routing, with a long ECO.
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   estimate_parasitics -placement
   set arrivals {}
   dict for {corner pins} [::clock_arrival::sinks [lindex [all_clocks] 0]] {

@@ -4,10 +4,10 @@ source flow/scripts/open.tcl
 source flow/scripts/reports.tcl
 set_routing_layers -signal $routing_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_extraction_rules_file $rules
+use_extraction_rules $rules
 
 # PATHS BEFORE
-extract_parasitics -for_timing
+extract_for_timing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/eco_before_hold.rpt
 
@@ -75,9 +75,8 @@ if {[dict size $moved]} {
     puts [format "%s takes its clock from %s, %.1f ps earlier" $name [$feed getName] $gain]
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $routing_layers -] end] \
-    -droute_time_limit $route_time_limit
-  extract_parasitics -for_timing
+  route_details M2 [lindex [split $routing_layers -] end] $route_time_limit
+  extract_for_timing
 }
 
 # REPAIR ON EXTRACTED WIRES
@@ -89,8 +88,7 @@ if {[dict size $moved]} {
 if {[info exists eco_hold_margin]} {
   set hold_margin $eco_hold_margin
 }
-repair_routed_timing -rounds $eco_rounds -more_rounds -all_gains -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $route_time_limit]
+repair_on_routes $eco_rounds $hold_margin $rules $route_time_limit
 
 # INPUT HOLD
 # An input's minimum delay counts from the register nearest the mean arrival, and sign-off's own
@@ -122,19 +120,18 @@ if {[info exists eco_input_hold_margin]} {
     }
     detailed_placement
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $routing_layers -] end] \
-      -droute_time_limit $route_time_limit
-    extract_parasitics -for_timing
+    route_details M2 [lindex [split $routing_layers -] end] $route_time_limit
+    extract_for_timing
   }
 }
 
 # CHECK
-detailed_route -check_only -output_drc $build/eco_drc.rpt
+check_routes $build/eco_drc.rpt
 set channel [open $build/eco_drc.rpt]
 set drc [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 
 # REPORTS
-extract_parasitics -for_timing
+extract_for_timing
 stage_reports eco [dict create drc $drc unrouted_nets [unrouted_nets]]
 write_db $build/eco.odb

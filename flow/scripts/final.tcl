@@ -2,7 +2,7 @@ set input eco.odb
 set corners {slow fast}
 source flow/scripts/open.tcl
 source flow/scripts/reports.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # FILL
 # Each threshold flavour has its own fillers, which keep its implant continuous along the row.
@@ -11,7 +11,7 @@ global_connect
 check_placement
 
 # The router's checker runs once more on the filled rows.
-detailed_route -check_only -output_drc $build/final_drc.rpt
+check_routes $build/final_drc.rpt
 set channel [open $build/final_drc.rpt]
 set drc [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
@@ -50,6 +50,6 @@ if {[llength $missing]} {
   file delete -force $build/final.gds
   puts "no GDS written: [join $missing {, }] not routed"
 } else {
-  write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cells -allow_empty {fake.*} $build/final.gds
+  write_layout_gds $::env(PLATFORM_DIR)/KLayout/asap7.lyt $cells {fake.*} $build/final.gds
 }
 file rename -force $build/final.part.odb $build/final.odb

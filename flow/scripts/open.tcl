@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/config/$level.tcl
+source $::env(LAYOUT_HOOKS)
 
 # VIEWS
 # The floorplan starts from the netlist and every later stage from the database of the stage before.
