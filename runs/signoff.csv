@@ -3,18 +3,18 @@ fse_front,bench_cycles,15269
 fse_front,bench_gates_per_kcycle,1000
 fse_front,bench_latency_cycles,20
 fse_front,bench_merged_per_kcycle,32000
-fse_front,cell_area_um2,11687.9
+fse_front,cell_area_um2,11688
 fse_front,core_area_um2,37324.2
 fse_front,die_area_um2,37324.2
 fse_front,excepted_endpoints,0
 fse_front,exceptions,2
-fse_front,hold_slack_ns,-0.001616
+fse_front,hold_slack_ns,0.000638
 fse_front,period_ns,0.833
 fse_front,power_mw,111.961
-fse_front,setup_slack_ns,0.0106
+fse_front,setup_slack_ns,0.010665
 fse_front,synth_cells,52260
 fse_front,timed_endpoints,77444
-fse_front,wire_length_um,709542
+fse_front,wire_length_um,709611
 fse_lane,bench_cycles,15269
 fse_lane,bench_gates_per_kcycle,1000
 fse_lane,bench_latency_cycles,20
