@@ -305,6 +305,42 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r11_third_signoff
+     - fse_lane
+     - sign-off, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +10.2
+     - 202
+     - 0
+     - 11,437
+   * - r11_third_signoff
+     - fse_front
+     - sign-off, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +0.6 (FF)
+     - 245
+     - 0
+     - 11,688
+   * - r11_third_signoff
+     - fse_tile
+     - sign-off, SIGNOFF PASS
+     - +51.8
+     - 0
+     - +11.0 (FF)
+     - 57
+     - 0
+     - 9,646
+   * - r11_third_signoff
+     - flat tile
+     - routed, extracted
+     - +1.6
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.

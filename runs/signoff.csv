@@ -35,15 +35,15 @@ fse_tile,bench_cycles,15269
 fse_tile,bench_gates_per_kcycle,1000
 fse_tile,bench_latency_cycles,20
 fse_tile,bench_merged_per_kcycle,32000
-fse_tile,cell_area_um2,9910.43
-fse_tile,core_area_um2,209382
-fse_tile,die_area_um2,209382
+fse_tile,cell_area_um2,9646.39
+fse_tile,core_area_um2,216638
+fse_tile,die_area_um2,216638
 fse_tile,excepted_endpoints,48
 fse_tile,exceptions,4
-fse_tile,hold_slack_ns,0.005483
+fse_tile,hold_slack_ns,0.010979
 fse_tile,period_ns,0.833
-fse_tile,power_mw,505.559
-fse_tile,setup_slack_ns,0.00075
+fse_tile,power_mw,505.506
+fse_tile,setup_slack_ns,0.05175
 fse_tile,synth_cells,36816
 fse_tile,timed_endpoints,62534
-fse_tile,wire_length_um,797321
+fse_tile,wire_length_um,760873
