@@ -141,8 +141,8 @@ Budgets
      - ``clk`` enters at the middle of the south edge.
      - Sign-off checks clocks (skew at port registers) and slack of ``fse_tile`` in both modes, and flat timing
        (``make flat-timing``)
-     - Run r08: the top's clocks check passes (port registers near their mean arrival at every corner), and flat
-       timing meets setup and hold in both modes at both corners (worst +3.4 ps setup, +6.7 ps hold)
+     - Run r11: the top's clocks check passes (port registers within 19.8 ps of their mean arrival), and flat
+       timing meets setup and hold in both modes at both corners (worst +1.6 ps setup, +10.4 ps hold)
    * - B3
      - Counted register by register, with the lane's input register and the site merge included, the latency was 22,
        and the write-back landed after a dependent gate's read.
@@ -160,8 +160,9 @@ Budgets
      - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 50 um apart on each rail, each as
        points on the M9 straps under its pad.
      - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
-     - Run r08: the lane drops 0.48% and the front end 0.31% (limit 0.5%); the tile drops 4.25% (VDD) and 4.27%
-       (VSS) from bumps 40 um apart against 2.5%, an open miss
+     - Run r11: the lane drops 0.47% and the front end 0.46% (limit 0.5%); the tile drops 2.25% (VDD) and 2.45%
+       (VSS) from bumps 40 um apart against 2.5%, and the sum through a lane is 2.87% at most against 3%. Run r08
+       read 4.25% and 4.27% at the tile before its grid was split by partition (record r09_tile_drop)
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.
@@ -247,7 +248,7 @@ reviewer who took no part in it, against the requirements and the specification 
      - high
      - The least band no longer binds, and the east strip is 4 um: 195.80 x 190.62 um, 37,324 um2, starting 59.9%.
      - Floorplan check (starting utilization) and sign-off check goals
-     - Run r09: floorplan check passes at 59.9%; goals in the whole runs of r10
+     - Run r09: floorplan check passes at 59.9%; goals pass in the whole runs of r10 and r11
    * - F2
      - No margin under the die-area limits. Two percent more cells would give a lane of 27,213 um2 and a tile of
        219,064 um2 if the outline followed the area.
@@ -263,14 +264,14 @@ reviewer who took no part in it, against the requirements and the specification 
      - None needed: the pin script keeps the write-back pins at 50 to 62% of the edge, so the hop is at most about
        330 um across. The specification gives the spans.
      - Flat timing, worst path through the write-back boundary
-     - Flat timing of run r10
+     - Flat timing of run r11: +116.9 ps setup at SS, +93.4 ps hold at FF through that boundary
    * - F4
      - The front end's command pins span 121 um, wider than the 46 um spine, so the longest command hop is about
        380 um, 20 um over the plan's 360.
      - low
      - Kept, since the 663 pins on M6 need the span. The hop is timed flat.
      - Flat timing, worst path through the front end to lane boundary
-     - Flat timing of run r10
+     - Flat timing of run r11: +98.4 ps setup at SS, +66.0 ps hold at FF through that boundary
    * - F5
      - The clock branch to the west strip cannot run along the spine, which the front end covers, and ``clk`` is no
        longer at x 350.
@@ -278,7 +279,7 @@ reviewer who took no part in it, against the requirements and the specification 
      - The specification's Clock section gives the branches from the middle of the south edge (about 482 and
        486 um). The tree builder routes them.
      - Sign-off check clocks at the top, the clock report of each level
-     - Whole tile run of r10
+     - Whole tile run of r11: clocks passes (clock skew 38.4 ps, port registers within 19.8 ps)
    * - F6
      - A partition's drop check feeds its M6 pins as ideal sources, so the drop along a pin between the top's via
        stacks falls in neither share.
@@ -286,7 +287,7 @@ reviewer who took no part in it, against the requirements and the specification 
      - The top lands a via stack on every partition pin at the partition's edges and middle line, where the drop
        analysis draws the partition's current.
      - Sign-off check ir at the top, and the project's per-rail sum of the levels' drops
-     - Whole tile run of r10
+     - Whole tile run of r11: 2.25% and 2.45% at the top; ``make ir-budget`` passes, 2.87% at most
    * - F7
      - The spine was justified by room for stations that the latency target forbids, and its track share is 61%
        with the routing adjustment, not 45%.
@@ -301,7 +302,8 @@ reviewer who took no part in it, against the requirements and the specification 
      - low
      - The west pins take the middle half of the west edge, so most input registers stand in the band.
      - Front end's setup and hold at sign-off
-     - Whole front end run of r10
+     - Whole front end run of r11: setup +10.7 ps at SS and hold +0.6 ps at FF, the hold after one ECO buffer in
+       front of an input register (record r11). Run r10 had missed hold there by 1.6 ps
    * - F9
      - The tile's pin layers are both horizontal, though 50 pins stand on the south edge.
      - low
