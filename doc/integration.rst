@@ -6,9 +6,9 @@ to know about one tile: its place and outline, its ports and budgets, clock, res
 budgets, the scripts that shape the layout, and the views we hand off. The function and the formats are in the
 interface description, and every limit is in the specification.
 
-Figures that depend on the layout name the run that made them. The outline, pins and clock come from runs r09 and
-r10 on the outline at RTL freeze. Tables still marked r08 were made on the earlier outline (2.40:1) and have not been
-measured again.
+Figures that depend on the layout name the run that made them. Run r11 is the current set of finals of every level,
+built by the flow at commit eba229d on the outline at RTL freeze. The outline and the signal pins have not changed
+since run r09.
 
 Placement in the array
 ----------------------
@@ -66,7 +66,7 @@ Outline and pins
 
 The tile is 1.95:1 along west-east. The spine between the lane rows runs from y 143.52 to 189.52 um.
 
-.. list-table:: Pins, run r09
+.. list-table:: Pins, run r11
    :header-rows: 1
    :widths: 20 12 22 46
 
@@ -93,7 +93,8 @@ The tile is 1.95:1 along west-east. The spine between the lane rows runs from y 
    * - ``VDD``, ``VSS``
      - over the die
      - M9
-     - Straps north to south every 20 um, 38 ``VDD`` and 39 ``VSS`` shapes in the abstract
+     - Straps north to south, 2.0 um wide, one of each net every 20 um. The abstract has 33 full-height shapes of
+       each net and 11 short ``VDD`` pieces at x 219 to 221, in the channel east of the front end
 
 Signal pins keep clear of the supply straps where these reach the die edge. The tile routes signals to M7, and its
 abstract blocks M1 to M9 over the whole outline, so the array routes over a tile on no layer. Power reaches the tile
@@ -200,7 +201,7 @@ buffers until the partition's port registers, at the insertion measured on the r
 registers on its pins at SS and FF. Sign-off holds the port registers of each level within 5% of the period of
 their mean. ``make clock-report`` measures each level alone and the flat skew.
 
-.. list-table:: Clock figures, run r10
+.. list-table:: Clock figures, run r11
    :header-rows: 1
    :widths: 18 16 16 16 14 20
 
@@ -211,9 +212,9 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
      - Skew (ps)
      - Port register skew (ps)
    * - ``fse_tile``
-     - 540.2 (clock report)
+     - 541.6 (clock report)
      - not measured
-     - 325.3 (clock report)
+     - 326.4 (clock report)
      - not measured
      - not measured
    * - ``fse_front``
@@ -233,7 +234,7 @@ Insertion is the mean arrival at the level's own registers, from the level's ``c
 whole sign-off run (``clock_arrival_clk_func_SS_ns`` and the like, ``clock_skew_ns`` and ``port_skew_ns`` in its
 report). The tile's figure leaves out the partitions' registers.
 
-.. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r10 (make clock-report)
+.. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r11 (make clock-report)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -243,34 +244,35 @@ report). The tile's figure leaves out the partitions' registers.
      - Clock pin, FF (ps)
      - Skew, FF (ps)
    * - ``u_front``
-     - 219.4
-     - -25.0
+     - 219.7
+     - -27.4
      - 133.3
-     - -13.8
+     - -15.2
    * - ``u_lane0``
-     - 284.9
-     - -16.4
-     - 165.0
+     - 287.2
+     - -16.0
+     - 166.7
      - -17.5
    * - ``u_lane1``
-     - 285.2
-     - -15.8
-     - 167.1
+     - 287.6
      - -14.4
+     - 168.8
+     - -13.5
    * - ``u_lane2``
-     - 284.8
-     - -15.6
-     - 165.0
-     - -15.4
+     - 287.1
+     - -14.1
+     - 166.7
+     - -14.2
    * - ``u_lane3``
-     - 299.1
-     - -4.8
-     - 174.9
-     - -6.8
+     - 301.5
+     - -2.8
+     - 176.6
+     - -5.5
 
-The partitions' port registers still come 5 to 25 ps ahead of the top's. The flat mean arrival lies 13.8 ps (SS)
-and 11.2 ps (FF) under the top's own, so the tile's flow keeps a hold margin of 12 ps at its inputs that sign-off
-does not see.
+The partitions' port registers still come 2.8 to 27.4 ps ahead of the top's at SS and 5.5 to 17.5 ps at FF. The flat
+mean arrival lies 13.4 ps (SS) and 10.9 ps (FF) under the top's own, and the registers behind the tile's inputs come
+that much later against it. The tile's flow keeps a hold margin of 12 ps at its inputs for this, which sign-off does
+not see.
 
 Reset
 -----
@@ -304,7 +306,7 @@ The tile has 24 chains, all with their ends at the south pins. Each level keeps 
 location and balanced within the level. The partitions' chains run straight to the tile's pins and are not joined to
 the top's.
 
-.. list-table:: Chains, run r08
+.. list-table:: Chains, run r11 (make checks)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -328,17 +330,36 @@ the top's.
 Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate. The longest chain takes 4,522 shift
 cycles, 45.2 us at 100 MHz. ``scan_en`` has 2.5 ns outside the tile in shift and must settle before the first shift
 edge. Sign-off and flat timing both time shift, and our scan-shift check shifted through every chain of the final
-netlists in run r08.
+netlists in run r11. Every flop of every level is on a chain, 14,587 in the top, 18,085 in the front end and
+14,628 in each lane.
 
 Power
 -----
 
-The tile takes ``VDD`` and ``VSS`` on its M9 straps, one strap of each net every 20 um. The straps are 2.0 um wide,
-and their pin shapes in the abstract 1.6 um. Bumps stand 40
-um apart on each rail, and each bump feeds the M9 straps of its net under its 16 um pad at three points 6 um apart.
-The specification allows bumps up to 50 um apart.
+The tile takes ``VDD`` and ``VSS`` on its M9 straps. The top's grid has M8 and M9 straps 2.0 um wide and 1.0 um
+apart over the whole tile, one of each net every 20 um, and its M9 straps are the tile's supply pins. The top's own
+rows get rails on M1 and M2 and M5 and M6 straps every 5.4 um. The stacks from those M6 straps to M9 keep to one
+column of cuts, because their M7 pad follows the cut array and the deck allows at most 0.64 um of M7 across.
 
-.. list-table:: Power of the sustained workload, run r08
+Each partition has a grid of its own over it in the top.
+
+- M7 straps 0.544 um wide, in pairs of ``VDD`` and ``VSS``. One pair stands at each edge of the partition and one on
+  its middle line, and the others stand evenly between, 10.434 um apart over a lane and 10.768 um over the front end.
+- M8 straps 1.6 um wide every 6.0 um. The grid builder cuts the top's M8 away over a partition, so the partition's
+  grid carries its own.
+- Via stacks from the partition's M6 supply pins to M7, M8 and the top's M9.
+
+The drop analysis draws a partition's current at the middle and at both ends of each of its M6 supply pins, and the M7
+pairs stand where it draws. The power stage also removes the M4 to M5 supply vias whose M4 pads come within 40 nm of
+a macro's M4 signal pins, 34 in each lane and none in the front end or the top (run r11). The macro's supply bars take
+their current from the next strap of the net.
+
+Bumps stand 40 um apart on each rail, 128 of ``VDD`` and 128 of ``VSS``, and the ``VSS`` bumps sit half a pitch off
+the ``VDD`` bumps in x and in y. Each bump feeds the one M9 strap of its net under its 16 um pad at three points 6 um
+apart, 384 points a rail. ``make bumps`` writes these points from the tile's placed layout for the drop analysis. The
+specification allows bumps up to 50 um apart.
+
+.. list-table:: Power of the sustained workload, run r11
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -351,47 +372,72 @@ The specification allows bumps up to 50 um apart.
      - 139
      - 81.3, estimate
    * - ``fse_front``
-     - 111.8
+     - 112.0
      - 160
-     - 101.7, estimate
+     - 101.8, estimate
    * - ``fse_tile``, whole
-     - 505.6
-     - 722
-     - 426.9 in the partitions, estimate
+     - not measured
+     - not measured
+     - 426.8 in the partitions, estimate
 
-The SRAM macros have one typical view, with no slow or fast corner, so the macro power and every figure built on it
-are estimates. The partitions take 499.6 mW of the tile's power, most of it in their macros, and the top's own cells about 6 mW. The current is the power
-over the 0.70 V supply.
+The figures are each level's ``power_mw`` and ``macro_power_mw`` from its whole sign-off run, at TT on the workload
+case. The SRAM macros have one typical view, with no slow or fast corner, so the macro power and every figure built
+on it are estimates. The current is the power over the 0.70 V supply.
 
 The static drop limit is 3% of the supply on each rail, split into 0.5% inside a partition and 2.5% in the top.
 
-.. list-table:: Static drop, run r08
+.. list-table:: Static drop, run r11
    :header-rows: 1
-   :widths: 22 16 16 16 30
+   :widths: 22 12 12 12 42
 
    * - Level
      - Limit
      - VDD
      - VSS
-     - State
+     - Worst at
    * - ``fse_lane``
      - 0.5%
-     - 0.48%
-     - 0.41%
-     - met
+     - 0.47%
+     - 0.42%
+     - a bitmap macro of the detection stage, on both rails
    * - ``fse_front``
      - 0.5%
-     - 0.26%
-     - 0.31%
-     - met
+     - 0.46%
+     - 0.36%
+     - a clock leaf buffer in the west pin channel of the south directory row, on both rails
    * - ``fse_tile``
      - 2.5%
-     - 4.25%
-     - 4.27%
-     - missed, worst at the lanes' centres
+     - not measured
+     - not measured
+     - see What was run
 
-The tile's drop misses its share by about 1.8 points, and the sum along a path from a bump to a lane cell is about
-4.7% against 3%. The drop rests on the macros' estimated current.
+A partition's check feeds its M6 pins as ideal sources and the tile's check feeds the bump points, so the drops add
+along a path from a bump to a cell in a partition. ``make ir-budget`` adds each partition's worst drop to the tile's.
+
+.. list-table:: Drop from a bump to a partition's cell, run r11
+   :header-rows: 1
+   :widths: 14 22 16 16 12 20
+
+   * - Rail
+     - Worst partition
+     - Tile
+     - Sum
+     - Limit
+     - State
+   * - ``VDD``
+     - 0.475%, ``fse_lane``
+     - not measured
+     - not measured
+     - 3%
+     - open
+   * - ``VSS``
+     - 0.415%, ``fse_lane``
+     - not measured
+     - not measured
+     - 3%
+     - open
+
+The drop rests on the macros' estimated current.
 
 Partition budgets
 -----------------
@@ -448,7 +494,7 @@ Layout scripts
 --------------
 
 The scripts in ``flow/scripts/`` shape the layout, and the settings in ``flow/config/`` drive them. The values below
-are the settings themselves and do not depend on a run.
+are the settings themselves, and a figure that a run gave names that run.
 
 .. list-table::
    :header-rows: 1
@@ -458,30 +504,54 @@ are the settings themselves and do not depend on a run.
      - What it does, and the settings it reads
    * - ``floorplan.tcl``
      - Measures each level's cell and macro area and sizes the core at ``utilization`` (lane 62%, front end 60%,
-       top 55%), then runs the level's macro and pin scripts.
+       top 55%), then runs the level's macro and pin scripts. A level's script may fence groups of cells for global
+       placement, and detailed placement removes the fences.
    * - ``macros_fse_lane.tcl``
-     - Eight heap macros in mirrored pairs along the edge away from the spine, ``pair_channel`` 14 um apart, and the
-       four bitmap macros in two columns at the east end. The width follows the macro row and the height the area.
+     - Eight heap macros in mirrored pairs along the edge away from the spine, around pin channels of
+       ``pair_channel`` (14 um). The four bitmap macros stand as two mirrored pairs under the two east heap pairs,
+       each sharing the pin channel of the pair above. The width follows the heap row and the height the area.
    * - ``macros_fse_front.tcl``
      - Sixteen directory macros in two rows of eight along the north and south edges, with the logic band between.
+       The rows start ``west_strip`` (2 um) from the west edge and stop ``east_strip`` (4 um) short of the east edge,
+       since the pin placer takes no slot over a macro.
    * - ``macros_fse_tile.tcl``
-     - Places the front end and the four lanes around the ``spine`` (50 um), with ``channel`` (12 um) between
-       partitions, ``edge_margin`` (1.5 um) north and south, and west and east strips of at least ``min_strip``
-       (16 um). ``north_lanes`` are placed R0 and ``south_lanes`` MX. Fences hold the west and east units.
-   * - ``pins_fse_lane.tcl``, ``pins_fse_front.tcl``, ``pins_fse_tile.tcl``
-     - Pin sides and order as in this note, on ``pin_layers``, clear of the supply straps.
+     - Places the front end and the four lanes around the ``spine`` (46 um), with ``channel`` (12 um) between
+       partitions and ``edge_margin`` (1.5 um) north and south. The west strip is at least ``west_strip`` (20 um)
+       and the east strip at least ``east_strip`` (16 um), each sized for its units at the top's utilization.
+       ``north_lanes`` are placed R0 and ``south_lanes`` MX. The channels and margins are placement blockages.
+       Fences hold the west units in the west strip and the west ``band_reach`` (40 um) of the bands above and
+       below the front end, and the east units in the east strip.
+   * - ``pins_fse_lane.tcl``
+     - Every pin on the spine edge on ``pin_layers`` (M5), clear of the M5 straps. Commands and ``lane_id`` take the
+       west 44%, reset and scan the rest of the west half, and responses the east half with the write-back locator
+       first. ``clk`` stands in the middle between two strap pairs.
+   * - ``pins_fse_front.tcl``
+     - Event, reset and scan pins in the middle half of the west edge, and command, write-back and clock pins in the
+       middle of the east edge on every second track, all on ``pin_layers`` (M6) and clear of the M6 straps. The
+       663 command and write-back registers are fenced into the east strip beside their pins for global placement.
+   * - ``pins_fse_tile.tcl``
+     - Pin sides as in this note. The event and result pins on ``pin_layers`` (M4 and M6), ``clk`` on M5 and the
+       scan pins on M5 and M7, all clear of the straps. A lane column's scan pins stand at the foot of the channel
+       west of it, and the other scan pins below the front end.
    * - ``power.tcl``
-     - Taps every ``tap_distance`` (25 um), removes rows and taps inside the channels, builds the grid and remakes the
-       supply pins on ``supply_pin_layer`` (M6 in a partition, M9 in the top).
+     - Taps every ``tap_distance`` (25 um), removes rows and taps inside the channels and builds the level's grid.
+       It then removes the M4 to M5 supply vias whose M4 pads come within 40 nm of a macro's M4 signal pins, which
+       broke the M4 end spacing (M4.S.2). Last it makes the supply pins again on ``supply_pin_layer`` (M6
+       in a partition, M9 in the top).
    * - ``pdn_block.tcl``
      - The partition grid. Rails on M1 and M2, M5 straps every ``m5_strap_pitch`` (2.7 um), M6 straps every 5.4 um
-       as the supply pins, and M5 straps of their own over the bitmap macros.
+       as the supply pins, and M5 straps every 1.35 um of their own over the bitmap macros.
    * - ``pdn_top.tcl``
-     - The top grid. The partitions' rails and M5 and M6 straps in the top's own rows, M8 and M9 straps 2.0 um wide
-       every 20 um over the whole tile, and via stacks from M9 to each partition's M6 pins.
-
-A change of floorplan in progress makes the lanes about 190 x 142 um and the tile about 640 x 336 um. The outline,
-pin and clock tables above then change, and the settings here stay unless the change names them.
+     - The top grid, as in the section Power. Rails and M5 and M6 straps in the top's own rows, M8 and M9 straps
+       2.0 um wide every 20 um over the whole tile, stacks with one column of cuts from M6 to M9, and over each
+       partition M7 strap pairs at its edges and middle line, M8 straps every 6 um and stacks from its M6 pins.
+   * - ``eco.tcl``
+     - A late-clocked register that starts a failing path and has setup to spare at its own inputs first takes its
+       clock from the input of its leaf buffer. Repair on extracted wires follows, with ``eco_hold_margin`` (front
+       end 12 ps) in place of the earlier stages' hold margin where a level sets it. Last, where a level sets
+       ``eco_input_hold_margin`` (front end 12 ps), an input register under that hold margin with more than
+       ``input_hold_setup`` (30 ps) of setup gets one buffer in front of its D pin, and only that net is routed
+       again. In run r11 the front end's ``u_input.entry[77]`` got one.
 
 Hand-off views
 --------------
@@ -490,8 +560,7 @@ Hand-off views
 each file, the commit it was built from (marked ``-dirty`` when tracked files differed from it) and its SHA-256. The
 target fails when a view is missing, empty or of the wrong kind, and then writes no manifest. The commit is the one
 at which make found every view up to date with its scripts and sources. A database made on an earlier commit and
-kept since is listed under the later one. ``make flat-timing``
-adds its reports in ``flat_timing/`` and writes the manifest again.
+kept since is listed under the later one. ``make flat-timing`` adds its reports in ``flat_timing/`` and writes the manifest again.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +593,8 @@ adds its reports in ``flat_timing/`` and writes the manifest again.
      - Flat timing of the whole tile in both modes at SS and FF, setup and hold, with every level's netlist and SPEF.
        Each report holds the ten worst paths of its check and the worst path across each partition boundary.
 
-In run r08's databases, the tile's GDS and the partitions' abstracts and Liberty views are the same files, by their
-SHA-256, as those that the tile's sign-off run of r08 read.
+The tile's whole sign-off run of r11 had not ended when this note was written, so we have not yet compared the
+files it read with the manifest.
 
 Flat timing
 -----------
@@ -548,7 +617,7 @@ boundary sections follow the links between the partitions.
    * - ``lane_to_writeback``
      - Through the lanes' ``rsp_`` outputs into the front end's ``wb_`` inputs
 
-.. list-table:: Flat timing on run r08's databases, worst slack in ps
+.. list-table:: Flat timing on run r11's finals, worst slack in ps (make flat-timing)
    :header-rows: 1
    :widths: 10 8 8 10 14 14 14 14
 
@@ -563,55 +632,94 @@ boundary sections follow the links between the partitions.
    * - func
      - SS
      - setup
-     - 3.4
-     - 102.1
-     - 123.9
-     - 17.4
-     - 118.8
+     - 1.6
+     - 98.4
+     - 101.8
+     - 96.9
+     - 116.9
+   * - func
+     - SS
+     - hold
+     - 17.0
+     - 106.4
+     - 68.8
+     - 114.9
+     - 188.9
+   * - func
+     - FF
+     - setup
+     - 167.9
+     - 419.0
+     - 414.2
+     - 384.8
+     - 435.2
    * - func
      - FF
      - hold
-     - 6.7
-     - 48.2
-     - 33.3
-     - 97.3
-     - 116.2
+     - 10.4
+     - 66.0
+     - 32.1
+     - 59.3
+     - 93.4
    * - shift
      - SS
      - setup
-     - 6,004.8
-     - 9,269.1
-     - 9,290.9
-     - 9,184.4
-     - 9,285.8
+     - 6,198.5
+     - 9,265.4
+     - 9,268.8
+     - 9,263.9
+     - 9,283.9
+   * - shift
+     - SS
+     - hold
+     - 17.0
+     - 106.4
+     - 68.8
+     - 114.9
+     - 188.9
+   * - shift
+     - FF
+     - setup
+     - 6,782.1
+     - 9,586.0
+     - 9,581.2
+     - 9,551.8
+     - 9,602.2
    * - shift
      - FF
      - hold
-     - 6.7
-     - 48.2
-     - 33.3
-     - 97.3
-     - 116.2
+     - 10.4
+     - 66.0
+     - 32.1
+     - 59.3
+     - 93.4
 
-The worst setup path of the tile runs into a directory macro of the front end, so it rests on the macros' typical
-view and is an estimate. Every path to or from a macro is an estimate in the same way.
+Every item passes, and every loaded driver has its parasitics. The worst setup path of the tile lies inside the front
+end, from an input register to the site sort, and touches no macro. The next ones, at 1.8 ps, run into a directory
+macro of the front end, so they rest on the macros' typical view and are estimates. Every path to or from a macro is
+an estimate in the same way. The worst hold path at FF is a scan link inside a lane, between two of its output registers.
 
 What was run
 ------------
 
-- Whole sign-off runs of run r10 at every level, on the outline at RTL freeze. The lane gives SIGNOFF PASS. The front
-  end passes 27 checks and fails ``slack`` on one hold item at FF. The tile passed 19 checks, slack among them, before the run was stopped; its drop and levels checks did not finish. The deck found only M4.S.2, at 24 places inside the lanes (for example at (602.75, 26.91), local x 173.1 um in u_lane3), and no M7.W.2.
-- ``make flat-timing``, ``make checks`` and ``make clock-report`` on the same finals. Flat timing passes every item in
-  both modes at SS and FF.
-- ``make handoff`` and the flat timing reports were built on a copy of run r08's databases. They were not built again
-  on the finals of r10.
-- Not run for this note: a whole sign-off of the hand-off folder, timing of the tile placed MX, and any check of the
-  tile against the memory port's or the router's own views, which we do not have.
+Every run below is on run r11's finals, built at commit eba229d.
+
+- A whole sign-off run at each level. The lane gives SIGNOFF PASS with 28 checks passed, and so does the front end.
+  The tile's whole run had not ended when this note was written, so its power, drop, clock skews and verdict are
+  not measured here.
+- ``make flat-timing``, ``make checks`` and ``make clock-report``. Flat timing passes all 44 items in both modes at SS
+  and FF. The checks pass every item: each level's final netlist is equivalent to its RTL, no control output is
+  unknown from edge 4 after reset, every one of the 24 chains shifts, and SLVT cells are 16.0% of the whole tile
+  (17.5% at most at a level, against 35%).
+- ``make handoff``, which lists 45 files in ``manifest.tsv`` at commit eba229d, the views and the flat timing reports.
+- Not run for this note: the release runs (``signoff run --release``) and ``make signoff`` from a clean checkout, a
+  whole sign-off of the hand-off folder, timing of the tile placed MX, and any check of the tile against the memory
+  port's or the router's own views, which we do not have.
 
 Open items
 ----------
 
-Every row of the pending list stands here, with its figures from run r10.
+The pending list is empty. What stays open is below.
 
 .. list-table::
    :header-rows: 1
@@ -619,15 +727,36 @@ Every row of the pending list stands here, with its figures from run r10.
 
    * - Item
      - State
-   * - Front end hold at FF
-     - -1.6 ps at one of 38,150 endpoints (``in_event[79]`` to ``u_input.entry[77]``). The FF budget counts from a
-       register clocked 30 ps before that input register. Flat timing has +57.7 ps of hold on that boundary.
-   * - Tile static drop
-     - Not measured on the new grid. On the old outline the new grid read 3.18% on VDD and 3.34% on VSS against
-       2.5%, worst in the west strip beside the front end.
-   * - Tile DRC
-     - M4.S.2 at 24 places inside the lanes, where a lane's M4 wire ends 37 nm short of a macro pin. M7.W.2 of r08
-       is gone with the one-column stacks (run r10).
+   * - Release runs
+     - ``signoff run --release`` has not been run at any level on run r11's finals.
+   * - Clean checkout
+     - ``make signoff`` has not been run from a clean checkout on the outline at RTL freeze.
+   * - Tile sign-off
+     - The whole run of r11 had not ended when this note was written.
 
-Thin margins that the array should know of are the lane's setup of +0.38 ps at sign-off, flat setup of +1.2 ps,
-and the front end's port register skew of 41.2 ps against its limit of 41.65 ps.
+Thin margins that the array should know of, all from run r11, are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Margin
+     - Measured
+     - Limit
+     - Where
+   * - Lane setup at SS
+     - +0.38 ps
+     - at least 0
+     - ``cmd_sites[16]`` to ``u_cmd_queue.input_command[106]`` (sign-off)
+   * - Front end hold at FF
+     - +0.6 ps
+     - at least 0
+     - ``in_event[11]`` to ``u_input.entry[9]`` (sign-off)
+   * - Front end port register skew at SS
+     - 41.2 ps
+     - at most 41.65 ps
+     - ``u_input.entry[132]`` against the mean arrival (sign-off)
+   * - Flat setup at SS
+     - +1.6 ps
+     - at least 0
+     - ``u_input.entry[102]`` to ``u_site_sort.r_ahead[6][1]`` inside the front end (flat timing)
