@@ -212,11 +212,11 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
      - Skew (ps)
      - Port register skew (ps)
    * - ``fse_tile``
-     - 541.6 (clock report)
-     - not measured
-     - 326.4 (clock report)
-     - not measured
-     - not measured
+     - 553.3
+     - 415.3
+     - 336.5
+     - 38.4
+     - 19.8 in shift, 16.2 in func
    * - ``fse_front``
      - 310.6
      - 228.2
@@ -232,7 +232,8 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
 
 Insertion is the mean arrival at the level's own registers, from the level's ``clk`` pin, in func, from the level's
 whole sign-off run (``clock_arrival_clk_func_SS_ns`` and the like, ``clock_skew_ns`` and ``port_skew_ns`` in its
-report). The tile's figure leaves out the partitions' registers.
+report). The tile's figure leaves out the partitions' registers. The clock report, on the flow's own extraction, puts
+the tile's mean at 541.6 ps (SS) and 326.4 ps (FF), 10 to 12 ps under sign-off's.
 
 .. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r11 (make clock-report)
    :header-rows: 1
@@ -376,13 +377,14 @@ specification allows bumps up to 50 um apart.
      - 160
      - 101.8, estimate
    * - ``fse_tile``, whole
-     - not measured
-     - not measured
+     - 505.5
+     - 722
      - 426.8 in the partitions, estimate
 
 The figures are each level's ``power_mw`` and ``macro_power_mw`` from its whole sign-off run, at TT on the workload
 case. The SRAM macros have one typical view, with no slow or fast corner, so the macro power and every figure built
-on it are estimates. The current is the power over the 0.70 V supply.
+on it are estimates. The partitions take 499.9 mW of the tile's power, most of it in their macros, and the top's own
+cells 5.6 mW. The current is the power over the 0.70 V supply.
 
 The static drop limit is 3% of the supply on each rail, split into 0.5% inside a partition and 2.5% in the top.
 
@@ -407,12 +409,13 @@ The static drop limit is 3% of the supply on each rail, split into 0.5% inside a
      - a clock leaf buffer in the west pin channel of the south directory row, on both rails
    * - ``fse_tile``
      - 2.5%
-     - not measured
-     - not measured
-     - see What was run
+     - 2.25%
+     - 2.45%
+     - a clock leaf buffer in the west strip at (4.5, 171), on both rails
 
 A partition's check feeds its M6 pins as ideal sources and the tile's check feeds the bump points, so the drops add
-along a path from a bump to a cell in a partition. ``make ir-budget`` adds each partition's worst drop to the tile's.
+along a path from a bump to a cell in a partition. The sums below add the lane's worst drop, the larger of the two
+partitions' on both rails, to the tile's. The front end's sums are 2.708% on ``VDD`` and 2.810% on ``VSS``.
 
 .. list-table:: Drop from a bump to a partition's cell, run r11
    :header-rows: 1
@@ -426,16 +429,16 @@ along a path from a bump to a cell in a partition. ``make ir-budget`` adds each 
      - State
    * - ``VDD``
      - 0.475%, ``fse_lane``
-     - not measured
-     - not measured
+     - 2.249%
+     - 2.724%
      - 3%
-     - open
+     - met
    * - ``VSS``
      - 0.415%, ``fse_lane``
-     - not measured
-     - not measured
+     - 2.451%
+     - 2.867%
      - 3%
-     - open
+     - met
 
 The drop rests on the macros' estimated current.
 
@@ -560,7 +563,8 @@ Hand-off views
 each file, the commit it was built from (marked ``-dirty`` when tracked files differed from it) and its SHA-256. The
 target fails when a view is missing, empty or of the wrong kind, and then writes no manifest. The commit is the one
 at which make found every view up to date with its scripts and sources. A database made on an earlier commit and
-kept since is listed under the later one. ``make flat-timing`` adds its reports in ``flat_timing/`` and writes the manifest again.
+kept since is listed under the later one. ``make flat-timing`` adds its reports in ``flat_timing/`` and writes the
+manifest again.
 
 .. list-table::
    :header-rows: 1
@@ -593,8 +597,9 @@ kept since is listed under the later one. ``make flat-timing`` adds its reports 
      - Flat timing of the whole tile in both modes at SS and FF, setup and hold, with every level's netlist and SPEF.
        Each report holds the ten worst paths of its check and the worst path across each partition boundary.
 
-The tile's whole sign-off run of r11 had not ended when this note was written, so we have not yet compared the
-files it read with the manifest.
+In run r11 the tile's GDS and the partitions' abstracts and Liberty views in the hand-off are the same files, by
+their SHA-256 in ``manifest.tsv``, as those that the tile's whole sign-off run of r11 read, all nine of them. The
+partitions' GDS that the tile's run read are the ones that the partitions' own sign-off runs read.
 
 Flat timing
 -----------
@@ -697,7 +702,8 @@ boundary sections follow the links between the partitions.
 Every item passes, and every loaded driver has its parasitics. The worst setup path of the tile lies inside the front
 end, from an input register to the site sort, and touches no macro. The next ones, at 1.8 ps, run into a directory
 macro of the front end, so they rest on the macros' typical view and are estimates. Every path to or from a macro is
-an estimate in the same way. The worst hold path at FF is a scan link inside a lane, between two of its output registers.
+an estimate in the same way. The worst hold path at FF is a scan link inside a lane, between two of its output
+registers.
 
 What was run
 ------------
@@ -705,13 +711,16 @@ What was run
 Every run below is on run r11's finals, built at commit eba229d.
 
 - A whole sign-off run at each level. The lane gives SIGNOFF PASS with 28 checks passed, and so does the front end.
-  The tile's whole run had not ended when this note was written, so its power, drop, clock skews and verdict are
-  not measured here.
+  The tile gives SIGNOFF PASS with 29 checks passed, among them ``levels``, which reads the partitions' verdicts.
+  Its setup at SS is +51.8 ps and its hold at FF +11.0 ps.
 - ``make flat-timing``, ``make checks`` and ``make clock-report``. Flat timing passes all 44 items in both modes at SS
-  and FF. The checks pass every item: each level's final netlist is equivalent to its RTL, no control output is
+  and FF. The checks pass every item. Each level's final netlist is equivalent to its RTL, no control output is
   unknown from edge 4 after reset, every one of the 24 chains shifts, and SLVT cells are 16.0% of the whole tile
   (17.5% at most at a level, against 35%).
 - ``make handoff``, which lists 45 files in ``manifest.tsv`` at commit eba229d, the views and the flat timing reports.
+- The drop sums per rail. ``make ir-budget`` itself was not run, because by the time the tile's run ended the lane's
+  release run had replaced the lane's report. The front end's sums come from the project's drop-sum script on the two
+  reports, and the lane's are added from the drop items of its r11 report, read before it was replaced.
 - Not run for this note: the release runs (``signoff run --release``) and ``make signoff`` from a clean checkout, a
   whole sign-off of the hand-off folder, timing of the tile placed MX, and any check of the tile against the memory
   port's or the router's own views, which we do not have.
@@ -728,11 +737,10 @@ The pending list is empty. What stays open is below.
    * - Item
      - State
    * - Release runs
-     - ``signoff run --release`` has not been run at any level on run r11's finals.
+     - ``signoff run --release`` of the lane and the front end started after the runs above and had not ended for
+       this note. The tile's has not been run.
    * - Clean checkout
      - ``make signoff`` has not been run from a clean checkout on the outline at RTL freeze.
-   * - Tile sign-off
-     - The whole run of r11 had not ended when this note was written.
 
 Thin margins that the array should know of, all from run r11, are in the table below.
 
@@ -760,3 +768,7 @@ Thin margins that the array should know of, all from run r11, are in the table b
      - +1.6 ps
      - at least 0
      - ``u_input.entry[102]`` to ``u_site_sort.r_ahead[6][1]`` inside the front end (flat timing)
+   * - Tile static drop on ``VSS``
+     - 2.45%
+     - at most 2.5%
+     - a clock leaf buffer in the west strip (sign-off), 2.867% with the lane's against 3%
