@@ -11,6 +11,14 @@ extract_for_timing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/eco_before_hold.rpt
 
+# ROUTE TOUCHED NETS
+# Ends an incremental global route, routes the touched nets in detail and extracts again.
+proc route_again {} {
+  global_route -end_incremental
+  route_details M2 [lindex [split $::routing_layers -] end] $::route_time_limit
+  extract_for_timing
+}
+
 # LATE LAUNCH REGISTERS
 # Clock gates sit high on the tree, about 70 ps before the mean arrival, and take 86 ps of setup at
 # the slow corner, so a register that feeds several gate enables through deep logic (the lane's
@@ -74,9 +82,7 @@ if {[dict size $moved]} {
     }
     puts [format "%s takes its clock from %s, %.1f ps earlier" $name [$feed getName] $gain]
   }
-  global_route -end_incremental
-  route_details M2 [lindex [split $routing_layers -] end] $route_time_limit
-  extract_for_timing
+  route_again
 }
 
 # REPAIR ON EXTRACTED WIRES
@@ -119,9 +125,7 @@ if {[info exists eco_input_hold_margin]} {
         [get_property $pin slack_min] [get_property $pin slack_max]]
     }
     detailed_placement
-    global_route -end_incremental
-    route_details M2 [lindex [split $routing_layers -] end] $route_time_limit
-    extract_for_timing
+    route_again
   }
 }
 
