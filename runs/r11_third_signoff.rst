@@ -162,5 +162,18 @@ A clone of commit 67751b2 with an empty build folder ran ``make place``, ``make 
 minutes at 8 threads). Every level's final DEF (date line aside) and the tile's merged GDS came out byte for byte
 the same as the databases that the sign-off runs above read, and the hand-off check found all 31 views.
 
-Not run here: ``make signoff`` from that clean checkout to its end (its three sign-off runs take about 2.5 hours)
-and the release runs (``signoff run --release``).
+Release bars
+------------
+
+After the tile's run, the lane and the front end ran whole once more with ``signoff run --release`` on the same
+finals. Both pass. The release bars add the ``record`` check, which compares each figure with the level's row in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fse_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fse_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run here: the tile's release run (about 2 hours) and ``make signoff`` from the clean checkout to its end (about
+2.5 hours of sign-off).

@@ -12,8 +12,8 @@ partition types, the front end (`fse_front`, the gate directory and good-machine
 **Status: every level at SIGNOFF PASS, release not yet made.** The lane, the front end and the tile each give
 SIGNOFF PASS in whole sign-off runs of run r11, and flat timing with every level's parasitics meets every target in
 both modes. The pending list is empty. A clean checkout rebuilds every level's layout byte for byte, but `make signoff`
-has not yet been run to its end from one, and the release runs (`signoff run --release`) have not been made, so
-release 1.0 is not yet cut. The RTL is frozen at commit 8f9847d, and the floorplan meets the outline at RTL freeze
+has not yet been run to its end from one, and of the release runs (`signoff run --release`) only the partitions'
+have been made, so release 1.0 is not yet cut. The RTL is frozen at commit 8f9847d, and the floorplan meets the outline at RTL freeze
 (1.95:1). The table gives each target with its latest figure and the run that made it.
 
 | Target | Specification | Measured | Source | State |
@@ -37,7 +37,7 @@ release 1.0 is not yet cut. The RTL is frozen at commit 8f9847d, and the floorpl
 | Mutants | 85% of 30, 70% of 20 in control | lane 29 and 19, front end 28 and 18, tile 29 and 20 | sign-off `mutants`, r11 | met |
 | Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl`, `make equivalence`, r11 | met |
 | Sign-off | SIGNOFF PASS at every level | lane, front end and tile PASS | `signoff run`, r11 | met |
-| Release | release bars, clean-checkout `make signoff` | not run | | open |
+| Release | release bars at every level, clean-checkout `make signoff` | lane and front end pass the release bars; the tile's release run and the clean-checkout `make signoff` not run | `signoff run --release`, r11 | open |
 
 The figures come from the whole sign-off runs of run r11 on the databases of commit eba229d (bumps 89173c7), and
 flat timing and the project's checks from the same finals. The figures stand in `runs/signoff.csv`, and
@@ -52,7 +52,8 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
 
 ## Open work
 
-- Release 1.0: `signoff run --release` at each level and `make signoff` from a clean checkout, with its record.
+- Release 1.0: `signoff run --release` at the tile (the lane and the front end pass it) and `make signoff` from a
+  clean checkout, with its record.
 - Thin margins: the lane's setup at sign-off is +0.38 ps, the front end's hold at FF +0.6 ps, flat setup +1.6 ps, and
   the front end's port register skew 41.2 ps against its limit of 41.65 ps. The front end's input hold rests on one
   buffer that the ECO puts in front of `u_input.entry[77]`, because sign-off picks another reference register for
