@@ -182,14 +182,16 @@ bumps: $(BUILD)/fse_tile/placed.odb scripts/bump_sources.py
 # SIGN-OFF
 # Every level from the RTL to GDS, then the command at each level, partitions first since the top
 # reads their runs, then the project's own checks and flat timing. Every step runs, and any miss
-# fails the target.
+# fails the target. SIGNOFF_FLAGS passes options to each run: `make signoff SIGNOFF_FLAGS=--release`
+# applies the release bars at every level, and `-j N` sets the cores of each run.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) place
 	$(MAKE) flow
 	$(MAKE) handoff
 	@status=0; \
 	for level in fse_lane fse_front fse_tile; do \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
