@@ -341,6 +341,42 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r12_release
+     - fse_lane
+     - release sign-off, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +10.2
+     - 202
+     - 0
+     - 11,437
+   * - r12_release
+     - fse_front
+     - release sign-off, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +0.6 (FF)
+     - 245
+     - 0
+     - 11,688
+   * - r12_release
+     - fse_tile
+     - release sign-off, SIGNOFF PASS
+     - +51.8
+     - 0
+     - +11.0 (FF)
+     - 57
+     - 0
+     - 9,646
+   * - r12_release
+     - flat tile
+     - routed, extracted
+     - +1.6
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
