@@ -116,7 +116,8 @@ runs, on the same finals, and each passed.
    PASS VDD fse_front: 0.459 % inside, 2.249 % in fse_tile, 2.708 % (at most 3)
    PASS VSS fse_front: 0.358 % inside, 2.451 % in fse_tile, 2.810 % (at most 3)
 
-Flat timing passed all 44 items, with the same worst slacks as run r11's record lists for each mode, corner, check and
+Flat timing passed all 44 items (the comparison table and the worst path across each boundary in mode ``func``
+are in ``flat_timing_r12.txt`` beside this record), with the same worst slacks as run r11's record lists for each mode, corner, check and
 boundary section. The clock report gave the same insertion delays and flat skews as r11: the tile's registers at 541.6 ps
 mean at SS and 326.4 ps at FF, and the partitions' port registers between 2.8 and 27.4 ps ahead of the top's facing
 registers.
