@@ -9,40 +9,41 @@ partition types, the front end (`fse_front`, the gate directory and good-machine
 
 ![Routed tile](runs/tile.png)
 
-**Status: every level at SIGNOFF PASS, release not yet made.** The lane, the front end and the tile each give
-SIGNOFF PASS in whole sign-off runs of run r11, and flat timing with every level's parasitics meets every target in
-both modes. The pending list is empty. A clean checkout rebuilds every level's layout byte for byte, but `make signoff`
-has not yet been run to its end from one, and of the release runs (`signoff run --release`) only the partitions'
-have been made, so release 1.0 is not yet cut. The RTL is frozen at commit 8f9847d, and the floorplan meets the outline at RTL freeze
-(1.95:1). The table gives each target with its latest figure and the run that made it.
+**Release 1.0, commit 87ad462.** `make signoff SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of that commit
+rebuilt every level from the RTL to GDS, and the lane, the front end and the tile each gave SIGNOFF PASS with the
+release bars (run r12). The project's checks, flat timing with every level's parasitics in both modes, the clock
+report and the drop sum passed in the same run. The pending list is empty. A clone of commit eba229d, whose flow
+made the finals of run r11, rebuilt the same 31 views by SHA-256, and every figure equals r11's record. The RTL is
+frozen at commit 8f9847d, and the floorplan meets the outline at RTL freeze (1.95:1). The table gives each target
+with its figure and the run that made it.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane +0.38 ps, front end +10.7 ps, top +51.8 ps; flat +1.6 ps | sign-off `slack`, `make flat-timing`, run r11 | met |
+| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane +0.38 ps, front end +10.7 ps, top +51.8 ps; flat +1.6 ps | sign-off `slack`, `make flat-timing`, run r12 | met |
 | Hold, 8 ps uncertainty | slack at least 0 | lane +10.2 ps, front end +0.6 ps, top +11.0 ps, all at FF; flat +10.4 ps (FF) | as above | met |
 | Scan shift at 100 MHz | slack at least 0 | flat setup +6,198.5 ps, hold +10.4 ps (FF) | as above | met |
-| Latency, west to east | at most 20 cycles | 20 | bench, workload run, r11 | met |
-| Gate rate, short lists | 1,000 a kilocycle | 1,000 | bench, workload run, r11 | met |
-| Merged entries, long lists | 32,000 a kilocycle | 32,000 | bench, workload run, r11 | met |
-| West and east port budgets | 330 ps, 375 ps outside | sign-off `sdc`, `slack` and `clocks` pass at the top (port registers within 19.8 ps of their mean); flat timing meets them with every level's parasitics | sign-off at the top, flat timing, r11 | met |
+| Latency, west to east | at most 20 cycles | 20 | bench, workload run, r12 | met |
+| Gate rate, short lists | 1,000 a kilocycle | 1,000 | bench, workload run, r12 | met |
+| Merged entries, long lists | 32,000 a kilocycle | 32,000 | bench, workload run, r12 | met |
+| West and east port budgets | 330 ps, 375 ps outside | sign-off `sdc`, `slack` and `clocks` pass at the top (port registers within 16.2 ps of their mean in `func`, against 41.65 ps); flat timing meets them with every level's parasitics | sign-off at the top, flat timing, r12 | met |
 | Outline | about 2:1 west to east | 650.21 x 333.18 um, 1.95:1 | floorplan check; derived in the specification, section Outline at RTL freeze | met |
 | Starting utilization | lane 62%, front end 60% | 61.8%, 59.9% | floorplan check | met |
-| Die area at RTL freeze | lane 27,000, front end 37,500, tile 218,000 um2 | 26,957, 37,324, 216,638 um2 | sign-off `goals`, r11 | met |
+| Die area at RTL freeze | lane 27,000, front end 37,500, tile 218,000 um2 | 26,957, 37,324, 216,638 um2 | sign-off `goals`, r12 | met |
 | Channels between partitions | at most 12 um | all within 12 um | floorplan check | met |
 | Layers | partitions to M6, top to M7, power on M8 and M9 | as specified | floorplan check, sign-off `routing` | met |
-| SLVT share | at most 35% of cells | 16.0% of the whole tile, at most 17.5% at a level | `make vt-share`, r11 | met |
-| Static IR drop | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36%, top 2.25% and 2.45%; sum through a lane 2.72% and 2.87% | sign-off `ir`, `make ir-budget`, r11 | met |
-| Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, 36,810 own cells | sign-off `size`, r11 | met |
-| Coverage | 90% of lines and branches | lane 99.5% and 99.0%, front end 100%, tile 99.7% and 99.3% | sign-off `coverage`, r11 | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane 29 and 19, front end 28 and 18, tile 29 and 20 | sign-off `mutants`, r11 | met |
-| Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl`, `make equivalence`, r11 | met |
-| Sign-off | SIGNOFF PASS at every level | lane, front end and tile PASS | `signoff run`, r11 | met |
-| Release | release bars at every level, clean-checkout `make signoff` | lane and front end pass the release bars; the tile's release run and the clean-checkout `make signoff` not run | `signoff run --release`, r11 | open |
+| SLVT share | at most 35% of cells | 16.0% of the whole tile, at most 17.5% at a level | `make vt-share`, r12 | met |
+| Static IR drop | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36%, top 2.25% and 2.45%; sum through a lane 2.72% and 2.87% | sign-off `ir`, `make ir-budget`, r12 | met |
+| Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, 36,810 own cells | sign-off `size`, r12 | met |
+| Coverage | 90% of lines and branches | lane 99.5% and 99.0%, front end 100%, tile 99.7% and 99.3% | sign-off `coverage`, r12 | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane 29 and 19, front end 28 and 18, tile 29 and 20 | sign-off `mutants`, r12 | met |
+| Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl`, `make equivalence`, r12 | met |
+| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 29 checks, tile with 30 | `signoff run --release` in `make signoff`, r12 | met |
+| Release | release bars at every level, clean-checkout `make signoff` | every level PASS with the release bars, and every project script passes, in one `make signoff` from a clean checkout | `make signoff SIGNOFF_FLAGS="--release -j 12"`, r12 | met |
 
-The figures come from the whole sign-off runs of run r11 on the databases of commit eba229d (bumps 89173c7), and
-flat timing and the project's checks from the same finals. The figures stand in `runs/signoff.csv`, and
-[runs/](runs/index.rst) has the records. The SRAM macros have a typical view only, so every figure on a path to or
-from a macro, and the power and drop, are estimates.
+The figures come from run r12, the release run of commit 87ad462. Its views equal those of run r11's commit by
+SHA-256, and every sign-off figure equals `runs/signoff.csv` to its six significant digits (the `record` check
+allows 2%). The figures stand in `runs/signoff.csv`, and [runs/](runs/index.rst) has the records. The SRAM macros
+have a typical view only, so every figure on a path to or from a macro, and the power and drop, are estimates.
 
 ## RTL freeze
 
@@ -52,8 +53,6 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
 
 ## Open work
 
-- Release 1.0: `signoff run --release` at the tile (the lane and the front end pass it) and `make signoff` from a
-  clean checkout, with its record.
 - Thin margins: the lane's setup at sign-off is +0.38 ps, the front end's hold at FF +0.6 ps, flat setup +1.6 ps, and
   the front end's port register skew 41.2 ps against its limit of 41.65 ps. The front end's input hold rests on one
   buffer that the ECO puts in front of `u_input.entry[77]`, because sign-off picks another reference register for
@@ -65,7 +64,18 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
   pending-register hits in the detection stage are reached by no run.
 - Each RTL unit with assertions carries the same few lines that start its checks after the first reset. They were
   added before the freeze and are left as they are.
-- A whole sign-off run of the tile needs about 30 GB in its DRC step and took 2 hours 5 minutes at 12 cores in r11.
+- The ECO's input hold buffer picks registers by the flow's hold, and sign-off's reference register can differ from
+  the flow's by up to 11.6 ps at FF. The deeper fix is a flow whose extraction and reference register match
+  sign-off's, so that no level needs a hold margin of its own.
+- In the scripts, the port-register tracing is written twice (the front end's pin script and the clock tree stage),
+  the ECO's input hold step keeps its own list of data inputs beside the SDC's, the merger-order bench's run script
+  repeats the merge tree's, and nothing in CI keeps router-only commands out of the layout scripts.
+- Sign-off's DRC deck runs on a sample of each die's windows (449 of the tile's 2,244 in r12); the windows outside
+  the sample were not checked in any run. The tile's abstract carries 11 short `VDD` pieces on M9 in the channel east
+  of the front end, which the grid builder adds only together with the partitions' grids; which step of it adds
+  them has not been traced.
+- A whole sign-off run of the tile needs about 30 GB in its DRC step and took 1 hour 36
+  minutes at 12 cores in r12, and the whole clean-checkout `make signoff` 2 hours 9 minutes.
 
 ## Using the repository
 
@@ -82,7 +92,7 @@ and docutils. `build/` holds every generated file; it may be a link to a larger 
 | `make flat-timing` | Flat timing of the whole tile with every level's netlist and parasitics, both modes, SS and FF |
 | `make handoff` | The hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC |
 | `make bumps` | Writes the tile's supply bumps for the drop analysis (`signoff/fse_tile.bumps.toml`) from its grid |
-| `make signoff` | Every level from the RTL to GDS, `signoff run` at each level (partitions first), the checks, flat timing, the clock report and the drop sum |
+| `make signoff` | Every level from the RTL to GDS, `signoff run` at each level (partitions first), the checks, flat timing, the clock report and the drop sum; `SIGNOFF_FLAGS="--release -j 12"` applies the release bars at 12 cores a run |
 | `make clock-report` | Each level's insertion delay and the flat skew between the top's and the partitions' port registers |
 | `make ir-budget` | Each partition's worst drop plus the tile's, against 3% on each rail |
 | `signoff run signoff/NAME.toml` | Sign-off of one level (`fse_lane`, `fse_front`, `fse_tile`) |
