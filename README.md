@@ -68,8 +68,8 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
   the flow's by up to 11.6 ps at FF. The deeper fix is a flow whose extraction and reference register match
   sign-off's, so that no level needs a hold margin of its own.
 - In the scripts, the port-register tracing is written twice (the front end's pin script and the clock tree stage),
-  the ECO's input hold step keeps its own list of data inputs beside the SDC's, the merger-order bench's run script
-  repeats the merge tree's, and nothing in CI keeps router-only commands out of the layout scripts.
+  the ECO's input hold step keeps its own list of data inputs beside the SDC's, and nothing in CI keeps router-only
+  commands out of the layout scripts.
 - Sign-off's DRC deck runs on a sample of each die's windows (449 of the tile's 2,244 in r12); the windows outside
   the sample were not checked in any run. The tile's abstract carries 11 short `VDD` pieces on M9 in the channel east
   of the front end, which the grid builder adds only together with the partitions' grids; which step of it adds
