@@ -713,8 +713,7 @@ What was run
 ------------
 
 Release 1.0 is run r12, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` from a clean checkout of commit 87ad462
-with an empty build folder, 2 hours 9 minutes in all. Its 31 views are the same by SHA-256 as those that a
-rebuild of commit eba229d (run r11's flow) writes.
+with an empty build folder, 2 hours 9 minutes in all.
 
 - Synthesis, the flow and the hand-off of every level, 6.7 minutes at 8 threads. The hand-off check finds all 31
   views.
@@ -728,8 +727,9 @@ rebuild of commit eba229d (run r11's flow) writes.
 - ``make flat-timing``, which passes all 44 items in both modes at SS and FF, and ``make clock-report``.
 - ``make ir-budget`` on the release runs' reports. It passes on both rails: 2.724% (VDD) and 2.867% (VSS) through
   a lane, 2.708% and 2.810% through the front end, against 3%.
-- Not run: a whole sign-off of the hand-off folder, the DRC deck on the windows outside the sample, timing of the tile placed MX, and any check of the tile against
-  the memory port's or the router's own views, which we do not have.
+- Not run: a whole sign-off of the hand-off folder, the DRC deck on the windows outside the sample, timing of the
+  tile placed MX, and any check of the tile against the memory port's or the router's own views, which we do not
+  have.
 
 Open items
 ----------

@@ -12,10 +12,9 @@ partition types, the front end (`fse_front`, the gate directory and good-machine
 **Release 1.0, commit 87ad462.** `make signoff SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of that commit
 rebuilt every level from the RTL to GDS, and the lane, the front end and the tile each gave SIGNOFF PASS with the
 release bars (run r12). The project's checks, flat timing with every level's parasitics in both modes, the clock
-report and the drop sum passed in the same run. The pending list is empty. A clone of commit eba229d, whose flow
-made the finals of run r11, rebuilt the same 31 views by SHA-256, and every figure equals r11's record. The RTL is
-frozen at commit 8f9847d, and the floorplan meets the outline at RTL freeze (1.95:1). The table gives each target
-with its figure and the run that made it.
+report and the drop sum passed in the same run. The pending list is empty. The RTL is frozen at commit 8f9847d,
+and the floorplan meets the outline at RTL freeze (1.95:1). The table gives each target with its figure and the run
+that made it.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -40,9 +39,9 @@ with its figure and the run that made it.
 | Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 29 checks, tile with 30 | `signoff run --release` in `make signoff`, r12 | met |
 | Release | release bars at every level, clean-checkout `make signoff` | every level PASS with the release bars, and every project script passes, in one `make signoff` from a clean checkout | `make signoff SIGNOFF_FLAGS="--release -j 12"`, r12 | met |
 
-The figures come from run r12, the release run of commit 87ad462. Its views equal those of run r11's commit by
-SHA-256, and every sign-off figure equals `runs/signoff.csv` to its six significant digits (the `record` check
-allows 2%). The figures stand in `runs/signoff.csv`, and [runs/](runs/index.rst) has the records. The SRAM macros
+The figures come from run r12, the release run of commit 87ad462. Its 31 views equal by SHA-256 those that a
+rebuild of commit eba229d, whose flow made the finals of run r11, writes, and every sign-off figure equals
+`runs/signoff.csv` to its six significant digits (the `record` check allows 2%). The figures stand in `runs/signoff.csv`, and [runs/](runs/index.rst) has the records. The SRAM macros
 have a typical view only, so every figure on a path to or from a macro, and the power and drop, are estimates.
 
 ## RTL freeze
@@ -56,7 +55,9 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
 - Thin margins: the lane's setup at sign-off is +0.38 ps, the front end's hold at FF +0.6 ps, flat setup +1.6 ps, and
   the front end's port register skew 41.2 ps against its limit of 41.65 ps. The front end's input hold rests on one
   buffer that the ECO puts in front of `u_input.entry[77]`, because sign-off picks another reference register for
-  the input budgets than the flow does, about 8 ps earlier at FF (record r11).
+  the input budgets than the flow does, about 8 ps earlier at FF (record r11), and the ECO picks registers by the
+  flow's hold; the two reference registers differ by up to 11.6 ps at FF. The deeper fix is a flow whose extraction
+  and reference register match sign-off's, so that no level needs a hold margin of its own.
 - The tile's inputs keep a flow-only hold margin of 12 ps, against the 10.9 ps (FF) by which the registers behind
   them lie lower in the flat tile than in the tile alone (`make clock-report`). The partitions' port registers are
   clocked 3 to 27 ps ahead of the top's facing registers at SS (same report).
@@ -64,9 +65,6 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
   pending-register hits in the detection stage are reached by no run.
 - Each RTL unit with assertions carries the same few lines that start its checks after the first reset. They were
   added before the freeze and are left as they are.
-- The ECO's input hold buffer picks registers by the flow's hold, and sign-off's reference register can differ from
-  the flow's by up to 11.6 ps at FF. The deeper fix is a flow whose extraction and reference register match
-  sign-off's, so that no level needs a hold margin of its own.
 - In the scripts, the port-register tracing is written twice (the front end's pin script and the clock tree stage),
   the ECO's input hold step keeps its own list of data inputs beside the SDC's, and nothing in CI keeps router-only
   commands out of the layout scripts.
