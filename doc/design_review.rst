@@ -317,3 +317,102 @@ reviewer who took no part in it, against the requirements and the specification 
        are worked again.
      - Reading of the specification
      - Updated for run r09
+
+Revision 1
+----------
+
+The plan for revision 1 (specification, section Revision 1, and the DETECTED register in the interface description)
+was read once more before its RTL patch, against the change it answers, by a reviewer who had no part in it and read
+neither the RTL nor the bench. The ordering argument held in every stream case worked through: a CLEAR right behind an
+observe gate with 1,059 detections over three lanes, lanes that run ahead of a CLEAR, a read held for many cycles with
+``res_ready`` low, a read, a CLEAR and a read back to back, the credit counts, the wrap and a revision 0 host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 18 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A clock gate enabled only by a sent word or the clear never loads the reset, so a DETECTED read as the first
+       event after a reset in traffic returns the old count, and X after power-up.
+     - high
+     - The count's gate is enabled by the east strip's reset too.
+     - Bench run ``reset_traffic`` (a read right after a reset ends), the four-state simulation
+     - Not yet run
+   * - R2
+     - The new gate's clock taken from the leaf of a register that is itself gated clocks the count only when both
+       enables are true, so words are missed while the output register holds.
+     - high
+     - The new gate takes the ungated net that drives an existing east strip gate, with its test enable on
+       ``scan_en``.
+     - Equivalence of the ECO's netlist with the patched RTL, scan shift through every chain, the clock report
+     - Not yet run
+   * - R3
+     - The ECO's sign-off named no proof against the revision 1 RTL, so nothing tied the routed database to it.
+     - high
+     - The ECO's netlist is proved equal to the patched RTL by the project's equivalence step and by its own
+       sign-off.
+     - ``make eco-checks``, sign-off checks equiv and rtl of the ECO's configuration
+     - Not yet run
+   * - R4
+     - The clear token's argument bit 4 was not shown, and if the argument had four bits the token queue would need
+       32 more flops and a new bit across the tile.
+     - medium
+     - None needed. The specification now gives the token's format: a 2-bit kind and an 11-bit argument, so bit 4
+       exists in every entry.
+     - Reading of the specification
+     - Stated in the specification, section Revision 1
+   * - R5
+     - DETECTED counts reports, and a fault whose bitmap word loses the choice at a later observe gate is reported
+       again, so a host that takes the count for coverage can stop a campaign early.
+     - medium
+     - DETECTED stays as the change defines it, and both documents call it a count of reports, an upper bound on the
+       distinct faults.
+     - Bench run ``observe_detect`` (a fault reported twice), reading of the documents
+     - Not yet run
+   * - R6
+     - "No cell moved" was undefined for fill, which is put back as new instances, and repair by resizing a cell of
+       release 1.0 would move it or overlap its neighbours.
+     - medium
+     - Fill is left out of the comparison. Every other cell of release 1.0 keeps its name, place and orientation,
+       removed cells are counted, and the repair sizes new cells only.
+     - Sign-off check frozen (placement) and the goals cells_moved and cells_removed
+     - Not yet run
+   * - R7
+     - A patch input whose driver the routed database lacks had no rule, and a guess would connect the wrong net.
+     - low
+     - The stage stops with the net's name. The equivalence proof catches any wrong connection.
+     - The patch script's own test of a missing driver, the equivalence proof
+     - Not yet run
+   * - R8
+     - All 32 new flops on one chain make it 32 flops longer than the other three of the top.
+     - low
+     - Eight flops go into each of the top's four chains where it passes the east strip.
+     - Scan shift through every chain of the ECO's netlist
+     - Not yet run
+   * - R9
+     - The CLEAR was said to hold its credit for a few cycles, where it holds it until every earlier token has left,
+       about 300 cycles behind a gate with 1,024 detections in each lane.
+     - low
+     - The specification gives the real hold and why it cannot deadlock.
+     - Reading of the specification
+     - Stated in the specification, section Revision 1
+   * - R10
+     - Back-pressure was said to stop the whole assembly, but the clear token pops with the buffer full.
+     - low
+     - The specification states once that a token that sends no word pops at the head whatever the buffer holds, as
+       a STATUS write did in revision 0.
+     - Bench run ``backpressure`` with a CLEAR under random ``res_ready``
+     - Not yet run
+   * - R11
+     - The specification's Top and Reset sections and the integration note still described revision 0 only.
+     - low
+     - Both sections name DETECTED and the CLEAR token, and the integration note gets a revision 1 section at
+       release 1.1.
+     - Reading of the documents
+     - Top and Reset sections updated, integration note not yet

@@ -12,6 +12,10 @@ This note gives what can be seen at the ports of the tile and of both partitions
 Sizes and codes are in the package ``fse_pkg``. The timing budgets of the ports and the cycle counts of the pipeline
 and of reset are in the specification.
 
+It describes revision 1 of the tile, which ID bits 15:12 give. Revision 1 adds the DETECTED register (0x24), which
+counts the fault reports sent since the last CLEAR or reset. Revision 0 (release 1.0) has no DETECTED, so there a read of
+0x24 returns 0 like any unused address, and ID bits 15:12 read 0. Everything else is the same in both revisions.
+
 Tile ports
 ----------
 
@@ -356,6 +360,10 @@ state and produces its results as usual. Every event after it sees this state:
 
 CLEAR leaves the OBSERVE registers and STATUS as they are.
 
+In revision 1, CLEAR also sets DETECTED to 0. That register lives at the assembly, so the clear takes effect there in
+stream order: DETECTED counts every detection word of the gates before the CLEAR until the clear, and only those of the
+gates after it from then on, however the words of both groups are spread in time.
+
 Result words
 ------------
 
@@ -493,11 +501,18 @@ Registers are 64 bits wide.
    * - 0x23
      - ID
      - R
-     - 0x4653_0000_0000_0408: MERGE_WIDTH (8) in bits 7:0, lanes (4) in bits 11:8, 0x4653 in bits 63:48
+     - 0x4653_0000_0000_1408: MERGE_WIDTH (8) in bits 7:0, lanes (4) in bits 11:8, the revision (1) in bits 15:12,
+       0x4653 in bits 63:48. Revision 0 reads 0x4653_0000_0000_0408.
+   * - 0x24
+     - DETECTED
+     - R
+     - Bits 31:0: the sum of the counts c of the detection words of every gate after the last CLEAR or reset and
+       before the read, wrapping at 2\ :sup:`32`. A fault reported again at a later observe gate counts again. Bits
+       63:32 read 0. Reset value 0. Revision 1 only.
    * - others
      -
      -
-     - Writes are ignored and reads return 0. Writes to SIM_CYCLE and ID are ignored.
+     - Writes are ignored and reads return 0. Writes to SIM_CYCLE, ID and DETECTED are ignored.
 
 Every access takes effect in stream order, and each register is accessed where its state lives:
 
@@ -505,6 +520,10 @@ Every access takes effect in stream order, and each register is accessed where i
   A gate takes its observe bit when it is received.
 - STATUS is set by gate results as they are assembled, so a read or a write of STATUS acts at the assembly. A read
   shows the flags of every earlier gate and of no later one. A write clears flags set by earlier gates only.
+- DETECTED counts detection words as they are assembled, so it acts at the assembly too. A read shows the detections
+  of every earlier gate and of no later one, and CLEAR sets it to 0 for the gates after the CLEAR only. The count
+  follows the result stream: since the last CLEAR or reset, it equals the sum of c over the detection words that
+  come before the read's word on ``res_data``.
 
 Flow control
 ------------
@@ -538,8 +557,8 @@ Reset
 - A low pulse of one cycle resets every unit. The internal reset is stretched, so every unit is in reset at the same
   time for several cycles.
 - ``res_valid`` is 0 while the assembly is in reset.
-- After reset the directory is invalid, the age flags are clear, the OBSERVE registers, STATUS and SIM_CYCLE are 0,
-  each lane's heap has parity 0 with N and F at 0, and each LFSR holds 16'hACE1.
+- After reset the directory is invalid, the age flags are clear, the OBSERVE registers, STATUS, SIM_CYCLE and
+  DETECTED are 0, each lane's heap has parity 0 with N and F at 0, and each LFSR holds 16'hACE1.
 - Each lane then clears its bitmap. ``ev_ready`` rises once every unit is out of reset and every bitmap is clear. An
   event offered from the first cycle after ``rst_n`` rises waits for it.
 

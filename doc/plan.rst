@@ -216,11 +216,13 @@ Top
   hold an event.
 - Decode and admission: the head event leaves receive only while the front end's ``in_ready`` copy is 1 and a result
   credit is free, whatever its kind, which keeps every kind in stream order. A configuration read of any register but
-  STATUS also needs one of 4 read credits. This is why the assembly's response links need no ready.
+  STATUS (or, in revision 1, DETECTED) also needs one of 4 read credits. This is why the assembly's response links need
+  no ready.
 - Configuration: the OBSERVE registers (2,048 flops, read by gate number in the decode stage), SIM_CYCLE, ID and the
   CLEAR decode. STATUS lives at the assembly.
-- Token queue: 32 entries, one for each gate, configuration read, STATUS read and STATUS write in flight, in stream
-  order, matched by 32 credits at the admission. A STATUS access takes an entry, so it acts at the assembly in order.
+- Token queue: 32 entries, one for each gate, configuration read, STATUS read and STATUS write in flight (in revision
+  1 also each DETECTED read and CLEAR), in stream order, matched by 32 credits at the admission. A STATUS access
+  takes an entry, so it acts at the assembly in order.
 - Read word queue: 4 entries with their own 4 credits. A configuration read's data travels east here, beside its
   token, so the token queue carries no read data.
 - Response queues: one a lane, 32 entries, pushed by ``rsp_valid``. The common fields of a response come from lane 0.
@@ -836,7 +838,7 @@ starts lands in a receiver that is still in reset and is dropped. The west strip
 other units, but it admits no event until the lanes' ready has come through, so it sends nothing into a unit still in
 reset.
 
-There is one clock domain, and ``rst_n`` resets the whole tile. The observe table and STATUS are reset with the rest.
+There is one clock domain, and ``rst_n`` resets the whole tile. The observe table and STATUS (and DETECTED in revision 1) are reset with the rest.
 
 Test and scan
 -------------
@@ -913,3 +915,93 @@ bench offers no event and ``res_random`` a random ``res_ready``:
    * - ``workload``
      - The sustained workload, its three figures in the short-list, long-list and latency phases, a phase with
        observe gates, and the activity for power
+
+Revision 1
+----------
+
+Revision 1 adds DETECTED (0x24), a read-only count of the fault reports that the tile has sent since the last CLEAR
+or reset. A campaign ends when its coverage goal is reached, and with revision 0 the host can learn the coverage only by
+counting the detection words of all 32 tiles' result streams. ID bits 15:12 give the revision. The register, its reset
+and its order against CLEAR are stated in the interface description.
+
+DETECTED counts reports, as the detection words carry them. A fault whose bitmap word loses the choice at a later
+observe gate can be reported again (interface description, section Detection), so the count is an upper bound on the
+distinct faults detected. The host that needs the exact coverage still takes each fault's first report.
+
+Count and reads
+~~~~~~~~~~~~~~~
+
+- The count is a 32-bit register in the assembly behind its own clock gate, whose enable is the east strip's reset, a
+  sent detection word or the clear, and whose test enable is ``scan_en``. In the cycle that a detection word enters the
+  output buffer (the assembly pops it from its lane's queue), the count adds the word's c. Nothing else adds to it.
+- A token is 13 bits, a kind in bits 1:0 and an 11-bit argument in bits 12:2 (the gate number for a gate). A read of
+  DETECTED takes the path of a STATUS read. The decode stage pushes a token of the STATUS read kind whose argument bit
+  0 selects DETECTED, and it takes a result credit but no read credit. When the token reaches the head of the token
+  queue, the assembly sends a configuration read word with address 0x24 and the count in data bits 31:0.
+- Every gate ahead of the read in the stream has sent all its detection words before its own token leaves the head,
+  and no later gate sends any while the read's token waits behind it. So a read shows exactly the earlier gates.
+- Back-pressure on the east edge stops every token that sends a word. With no room in the output buffer no word is
+  popped, no word is counted and the read waits, so a word held at the east edge is counted once, when it is taken into
+  the buffer, and always before any later read's word. A STATUS write token sends no word and pops at the head whatever
+  the buffer holds, in revision 0 as in revision 1.
+- The assembly's reset sets the count to 0. Words that leave the east port after ``rst_n`` falls but before the
+  assembly's reset belong to events before the reset and are not counted after it.
+
+Clear in stream order
+~~~~~~~~~~~~~~~~~~~~~
+
+CLEAR still acts at the receive stage on the directory, the bitmaps and SIM_CYCLE. In revision 1 it also pushes a
+token of the STATUS write kind with no flag bits and argument bit 4 set (a STATUS write uses bits 3:0), and takes a
+result credit for it like a STATUS write does. The assembly sets the count to 0 when that token reaches the head, and
+pops it in the same cycle like every STATUS write. The token queue's entries already hold the 11-bit argument, so no
+flop is added on the way east.
+
+No word is counted twice or missed around the clear. A detection word is sent only while its own gate's token is at the
+head, so no word is sent in the cycle of the clear. Every word of a gate before the CLEAR is sent, and counted, before
+the clear token reaches the head, and every word of a later gate after it has left. The lanes may run ahead and queue
+words of gates after the CLEAR before the clear takes effect, and those words wait in their detection queues until
+their gates reach the head.
+
+The CLEAR now holds a result credit until its token leaves the head, behind every earlier token: about 300 cycles
+behind a gate with 1,024 detections in each lane, and longer while ``res_ready`` is 0. Admission already waits for a
+credit for every kind, so the stream order and the credit count hold as before, and a held credit costs one gate in
+flight, never a deadlock, since no earlier token waits for a later credit. A CLEAR behind 32 tokens in flight waits for
+a credit, as a gate does.
+
+Cost
+~~~~
+
+The change adds 32 scan flops and one clock gate, an adder of 0 to 14 into the count, the selection of the count
+into the read word, and a few decode terms in the receive stage. It touches only the top level. The partitions and their
+ports stay as they are.
+
+Building revision 1
+~~~~~~~~~~~~~~~~~~~
+
+Revision 1 is built as an ECO on the routed tile database of release 1.0, which stays buildable as it is. Its RTL,
+model, cases and testbench changes are patches in ``eco/``, which make applies to a copy of the sources.
+
+- Logic: the patched top is synthesized with release 1.0's script and settings. The netlist is compared with release
+  1.0's synthesized top, starting at registers, ports and partition pins, which keep their names. A gate matches when
+  it has the same cell and its inputs come from matched nets, so a matched net has the same function in both. Every
+  unmatched gate and new register, and every register whose D input changed, form the patch. The patch reads the
+  database's nets through their drivers' names, and gates of release 1.0 that then drive nothing are removed. A patch
+  input whose driver the routed database lacks stops the stage with the net's name, rather than taking a guess.
+- Proof: the ECO's final netlist is proved equal to the patched RTL, by the project's equivalence step and by the
+  ECO's own sign-off. That proof, not the matching, is what ties the database to revision 1.
+- Placement: new cells go on free sites near the cells they connect to. Every placed cell is locked while the new ones
+  are legalized, so none moves. Fill cells carry no logic and are taken out for the legalization and put back after
+  it, so the comparison with release 1.0 leaves them out, and every other instance keeps its name, place and
+  orientation. The top has no decap cells.
+- Repair: only new cells are sized, and new buffers go on free sites. No cell of release 1.0 is resized or moved.
+- Scan: the new flops are scan flops, eight spliced into each of the top's four chains where it passes the east strip,
+  so the chains stay balanced (each grows by eight). An even number of flops on a link keeps each chain's inversion
+  count.
+- Clock: the new clock gate takes its clock from the ungated tree net that drives the clock pin of an existing east
+  strip clock gate, so it is a sibling of the other gates, and its test enable is ``scan_en``. Its 32 flops hang
+  directly below it, one gate later than that net's other sinks, and the repair mends the hold that this costs.
+- Routing: only the nets that the patch touches are routed again, by incremental global and detailed routing, then the
+  tile is extracted and the new paths are repaired.
+- Release 1.0's partition views are read unchanged, and the ECO's own sign-off configuration compares its database
+  with release 1.0's final tile database. Its goals are set from the patch before the first run: cells added, no cell
+  moved, and the nets rerouted.
