@@ -23,7 +23,7 @@ fi
 tools/fourstate/cell_models.sh "$work/cells" || exit 1
 
 {
-  for file in $RTL rtl/models/fakeregfile_64x64.sv tb/fse_tile_tb.sv tests/fourstate/fourstate_tb.sv; do
+  for file in $RTL rtl/models/fakeregfile_64x64.sv ${BENCH:-tb/fse_tile_tb.sv} tests/fourstate/fourstate_tb.sv; do
     realpath "$file"
   done
   echo "-v $work/fakeram_256x128.v"
