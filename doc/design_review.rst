@@ -348,8 +348,8 @@ observe gate with 1,059 detections over three lanes, lanes that run ahead of a C
      - The new gate's clock taken from the leaf of a register that is itself gated clocks the count only when both
        enables are true, so words are missed while the output register holds.
      - high
-     - The new gate takes the ungated net that drives an existing east strip gate, with its test enable on
-       ``scan_en``.
+     - The new gate takes an ungated leaf net of the tree (that of the nearest flop clocked straight from a leaf
+       buffer), with its test enable on ``scan_en``.
      - Equivalence of the ECO's netlist with the patched RTL, scan shift through every chain, the clock report
      - Not yet run
    * - R3
@@ -392,7 +392,8 @@ observe gate with 1,059 detections over three lanes, lanes that run ahead of a C
    * - R8
      - All 32 new flops on one chain make it 32 flops longer than the other three of the top.
      - low
-     - Eight flops go into each of the top's four chains where it passes the east strip.
+     - The new flops go in pairs into each of the top's four chains where it passes the east strip (10, 10, 8 and 8
+       of 36, with the registered c).
      - Scan shift through every chain of the ECO's netlist
      - Not yet run
    * - R9

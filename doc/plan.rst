@@ -933,7 +933,13 @@ Count and reads
 
 - The count is a 32-bit register in the assembly behind its own clock gate, whose enable is the east strip's reset, a
   sent detection word or the clear, and whose test enable is ``scan_en``. In the cycle that a detection word enters the
-  output buffer (the assembly pops it from its lane's queue), the count adds the word's c. Nothing else adds to it.
+  output buffer (the assembly pops it from its lane's queue), the word's c is registered, and the count adds it in
+  the next cycle. Nothing else adds to it. The extra cycle keeps the 32-bit adder off the assembly's word choice,
+  which already fills most of the cycle.
+- A read or the clear token reaches the head at least two cycles after any detection word, since the word's gate
+  result goes out between them (a gate's token pops in the cycle after its last word at the earliest, and the next
+  token is at the head one cycle later). So a read always sees the sum of every word before it, and the clear never
+  meets an add still on its way.
 - A token is 13 bits, a kind in bits 1:0 and an 11-bit argument in bits 12:2 (the gate number for a gate). A read of
   DETECTED takes the path of a STATUS read. The decode stage pushes a token of the STATUS read kind whose argument bit
   0 selects DETECTED, and it takes a result credit but no read credit. When the token reaches the head of the token
@@ -971,8 +977,8 @@ a credit, as a gate does.
 Cost
 ~~~~
 
-The change adds 32 scan flops and one clock gate, an adder of 0 to 14 into the count, the selection of the count
-into the read word, and a few decode terms in the receive stage. It touches only the top level. The partitions and their
+The change adds 36 scan flops (the count and the registered c) and one clock gate, an adder of 0 to 14 into the
+count, the selection of the count into the read word, and a few decode terms in the receive stage. It touches only the top level. The partitions and their
 ports stay as they are.
 
 Building revision 1
@@ -989,17 +995,23 @@ model, cases and testbench changes are patches in ``eco/``, which make applies t
   input whose driver the routed database lacks stops the stage with the net's name, rather than taking a guess.
 - Proof: the ECO's final netlist is proved equal to the patched RTL, by the project's equivalence step and by the
   ECO's own sign-off. That proof, not the matching, is what ties the database to revision 1.
-- Placement: new cells go on free sites near the cells they connect to. Every placed cell is locked while the new ones
-  are legalized, so none moves. Fill cells carry no logic and are taken out for the legalization and put back after
+- Placement: new cells go on free sites near the cells they connect to, by a small quadratic placement of the new
+  cells alone with release 1.0's cells fixed, so that a chain of new cells lies along the line between the placed
+  cells it joins. Every placed cell is locked while the new ones are legalized, so none moves. Fill cells carry no logic and are taken out for the legalization and put back after
   it, so the comparison with release 1.0 leaves them out, and every other instance keeps its name, place and
   orientation. The top has no decap cells.
-- Repair: only new cells are sized, and new buffers go on free sites. No cell of release 1.0 is resized or moved.
-- Scan: the new flops are scan flops, eight spliced into each of the top's four chains where it passes the east strip,
-  so the chains stay balanced (each grows by eight). An even number of flops on a link keeps each chain's inversion
-  count.
-- Clock: the new clock gate takes its clock from the ungated tree net that drives the clock pin of an existing east
-  strip clock gate, so it is a sibling of the other gates, and its test enable is ``scan_en``. Its 32 flops hang
-  directly below it, one gate later than that net's other sinks, and the repair mends the hold that this costs.
+- Repair: the new cells come from synthesis unsized and unbuffered, so they get the placement-stage repair on
+  placement estimates before routing, and the repair on extracted wires after it. Only new cells are sized, and new
+  buffers go on free sites. No cell of release 1.0 is resized or moved.
+- Scan: the new flops are scan flops, shared out in pairs over the top's four chains where each passes the east
+  strip (36 flops: 10, 10, 8 and 8), so the chains stay within two flops of each other. An even number of flops on a
+  link keeps each chain's inversion count.
+- Clock: the new clock gate takes its clock from an ungated leaf net of the tree, that of the nearest east strip flop
+  clocked straight from a leaf buffer, and its test enable is ``scan_en``. The other gates sit high on the tree with
+  buffers below them, so a gate beside them would clock its 32 flops about 70 ps before the mean. On a leaf, the
+  count's flops are one gate after the mean, and the repair mends the hold that this costs. The gate takes the size
+  of the nearest east strip gate, since it drives its 32 flops with no tree below it. The four flops of the
+  registered c take the leaf of the nearest ungated flop.
 - Routing: only the nets that the patch touches are routed again, by incremental global and detailed routing, then the
   tile is extracted and the new paths are repaired.
 - Release 1.0's partition views are read unchanged, and the ECO's own sign-off configuration compares its database

@@ -19,7 +19,7 @@ diff -ruN a/rtl/fse_assembly.sv b/rtl/fse_assembly.sv
    logic                   word_ready;
    logic [1:0]             gate_count;
    logic [3:0]             status_set;
-+  logic                   word_sent;
++  logic [3:0]             sent_count;              // c of the word sent in the cycle before, else 0
 +  logic                   detected_clear;
 +  logic                   detected_clk;
 +  logic [31:0]            detected;
@@ -42,19 +42,27 @@ diff -ruN a/rtl/fse_assembly.sv b/rtl/fse_assembly.sv
          end
          default: begin
            token_pop = 2'd1;
-@@ -212,6 +222,27 @@
+@@ -212,6 +222,35 @@
      end
    end
  
 +  // DETECTED
-+  // A word counts in the cycle it enters the output buffer. The clear token pops only at the head, where no
-+  // detection word can be sent in the same cycle.
-+  assign word_sent = |word_pop;
++  // A sent word's c is added one cycle later, which keeps the adder off the word choice. A read or the clear
++  // token reaches the head at least two cycles after a word, since its gate's result goes out between, so
++  // it always sees the sum, and no word is sent while the clear token is at the head.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      sent_count <= '0;
++    end else begin
++      sent_count <= (|word_pop) ? word_count[4*word_lane +: 4] : 4'd0;
++    end
++  end
++
 +  assign detected_clear = token_present[0] && token_type[0] == TOKEN_STATUS_CLEAR && token_argument[0][4];
 +
 +  fse_clock_gate u_detected_gate (
 +    .clk     (clk),
-+    .en      (!rst_n | word_sent | detected_clear),
++    .en      (!rst_n | (sent_count != 4'd0) | detected_clear),
 +    .scan_en (scan_en),
 +    .gclk    (detected_clk)
 +  );
@@ -63,20 +71,21 @@ diff -ruN a/rtl/fse_assembly.sv b/rtl/fse_assembly.sv
 +    if (!rst_n || detected_clear) begin
 +      detected <= '0;
 +    end else begin
-+      detected <= detected + 32'(word_count[4*word_lane +: 4]);
++      detected <= detected + 32'(sent_count);
 +    end
 +  end
 +
    // CREDIT RETURN
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -243,4 +274,10 @@
+@@ -243,4 +282,11 @@
      end
    end
  
 +  always_ff @(posedge clk) begin
 +    if (rst_n && reset_seen) begin
-+      assert (!(word_sent && detected_clear));
++      assert (!(|word_pop && detected_clear));
++      assert (sent_count == 4'd0 || !(token_present[0] && token_type[0] inside {TOKEN_STATUS_READ, TOKEN_STATUS_CLEAR}));
 +    end
 +  end
 +
