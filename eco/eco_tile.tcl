@@ -38,6 +38,8 @@ foreach name $eco_nets {
   }
   odb::dbNet_create $block $name
 }
+# The database keeps the bus brackets of synthesized names escaped, as the netlist writer and the
+# parasitics expect, so the new cells' names are escaped the same way. Lookups take either form.
 set new_cells {}
 foreach cell $eco_cells {
   lassign $cell name master_name
@@ -45,7 +47,7 @@ foreach cell $eco_cells {
   if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
     error "cannot create $name ($master_name)"
   }
-  lappend new_cells [odb::dbInst_create $block $master $name]
+  lappend new_cells [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
 }
 
 # The clock gate takes the ungated net of the nearest east strip clock gate, which the repair

@@ -1,4 +1,4 @@
-include = ["signoff/fse_tile.limits.toml", "signoff/fse_tile.bumps.toml"]
+include = ["signoff/fse_tile.limits.toml", "signoff/fse_tile.bumps.toml", "signoff/fse_tile_eco.frozen.toml"]
 name = "fse_tile-eco"
 design = "build/eco/design.json"
 patience = 3
@@ -106,7 +106,6 @@ reason = "the partitions' scan inputs are read only while scan_en is 1, which fu
 [frozen]
 start = "build/fse_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_assembly.detected*", "u_assembly.sent_count*", "u_assembly.u_detected_gate.u_icg"]
 reason = "revision 1 adds a register with its logic on free sites, so netlist, logic and base_layers change by design; the count's 32 flops and their clock gate are the clock tree's only new sinks and cell"
 
 # ECO TARGETS
