@@ -205,7 +205,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # a bitmap write marks only the detected faults' bits of its word, from every slot of a block, in every bank
      case.cycle()
-@@ -626,6 +690,12 @@
+@@ -626,16 +690,58 @@
              case.drain()
              result = leaf(case, 400 + 4 * lane + bank, lane_faults(lane, words[2:]))
              check(result["lanes"][lane]["length"] == 0, "the third word is marked")
@@ -215,10 +215,47 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.cycle()
 +    clear_between_detections(case, iter(range(1400, 1500)), list(range(0x8000, 0x8200)), list(range(0x9000, 0x9020)),
 +                             1116, [1117, 1118])
++
++    # DETECTED past 2^15 and 2^16
++    repeated_reports(case)
      return case
  
  
-@@ -635,7 +705,8 @@
++def repeated_reports(case, rounds=10):
++    """Observed copies of one list report most of its faults again, so DETECTED passes 2^15 and 2^16.
++
++    The list holds bank 0 of each of the 64 bitmap words at one bit, in every lane. Each block of a copy then reads one
++    word and drops one machine, so every copy after the first reports 56 faults a lane. The list and 13 copies take 124
++    of the 128 heap words a lane, and 18 more copies in the next cycle take 126. The list would be stale after that, so
++    it is built again at the next bit.
++    """
++    copies = list(range(1536, 1567))
++    source = 542
++    case.clear()
++    case.set_observe(copies)
++    check(case.read(REG_DETECTED) == 0, "cleared")
++    count = 0
++    for bit in range(rounds):
++        case.cycle()
++        faults = [(word << 8 | bit << 2) << 2 | lane for group in range(0, 64, 8) for lane in range(LANES)
++                  for word in range(group, group + 8)]
++        xor_tree(case, iter(range(500, source)), faults, source)
++        check(case.lengths(source) == [64] * LANES, "64 entries a lane, none detected yet")
++        for number, gate in enumerate(copies):
++            if number == 13:
++                case.cycle()
++                check(case.read(REG_DETECTED) == count, "first cycle of the round counted")
++            reported = 64 if number == 0 else 56
++            result = case.gate(gate, (source,), TT_COPY0)
++            check(all(lane["detected"] and lane["length"] == reported for lane in result["lanes"]), "one drop a block")
++            count += LANES * reported
++        check(case.read(REG_DETECTED) == count, "every report counted")
++    check(count > 1 << 16, "past 2^16")
++
++
+ # BACK-PRESSURE
+ def case_backpressure():
+     case = Case("backpressure", 44)
      rng = case.random
      netlist = Netlist(rng, 500, 30, 40, 1600, 0.15)
      case.set_observe(netlist.observed)
@@ -228,7 +265,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return case
  
  
-@@ -946,9 +1017,12 @@
+@@ -946,9 +1052,12 @@
          netlist.simulate(case, cycles, reads=0)
  
      campaign(1)
@@ -241,7 +278,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.drain()
      last = netlist.logic[-1]
      case.reset(3)
-@@ -968,10 +1042,15 @@
+@@ -968,10 +1077,15 @@
      case.read(REG_SIM_CYCLE)
      case.reset(40)
      case.read(REG_SIM_CYCLE)
@@ -257,7 +294,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # a gate of every group of 32 is written as 1 before a reset, and four of them an event read X after it
      marked = [32 * group + (7 * group + 3) % 32 for group in range(GATES // 32)]
-@@ -1022,6 +1101,7 @@
+@@ -1022,6 +1136,7 @@
      check(result["lanes"][2]["detected"], "detected in the first campaign")
      case.read(REG_SIM_CYCLE)
      case.read(REG_STATUS)
@@ -265,7 +302,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      leaves = list(range(1610, 1626))
      for number, gate in enumerate(leaves):
          leaf(case, gate, range(0xA000 + 8 * number, 0xA000 + 8 * number + 8))
-@@ -1037,6 +1117,7 @@
+@@ -1037,6 +1152,7 @@
      case.read(REG_SIM_CYCLE)
      case.read(REG_STATUS)
      case.read(first.observed[0] >> 6)
@@ -273,7 +310,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # the last gate written before the clear stays invalid however long after it is read
      case.gate(1603, truth=TT_ONE)
-@@ -1051,17 +1132,24 @@
+@@ -1051,17 +1167,24 @@
      case.gate(1400, truth=TT_ONE, sites=[site(0x2222, 0, 0)])
      result = case.gate(1500, (1400,), TT_COPY0)
      check(result["lanes"][2]["detected"], "reported again after the clear")
@@ -298,7 +335,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return case
  
  
-@@ -1251,6 +1339,7 @@
+@@ -1251,6 +1374,7 @@
      case = Case("workload", 1010)
      rng = case.random
      case.fault = 0x4000
@@ -306,7 +343,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      def phase(name, body):
          case.drain()
-@@ -1273,6 +1362,7 @@
+@@ -1273,6 +1397,7 @@
              ring_gates(case, rng, rings[(r - 1) % 8], rings[r % 8][:count])
  
      phase("short_lists", short_lists)
@@ -314,7 +351,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # two lists of 384 entries a lane over faults 0 to 3071, built one level a cycle
      gates = iter(range(GATES))
-@@ -1308,6 +1398,7 @@
+@@ -1308,6 +1433,7 @@
              check(not any(lane["overflow"] for lane in result["lanes"]), "long-list phase overflow")
  
      phase("long_lists", long_lists)
@@ -322,7 +359,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # single gates spaced apart
      case.cycle()
-@@ -1322,6 +1413,7 @@
+@@ -1322,6 +1448,7 @@
              ring_gates(case, rng, rings[0], [rings[1][i]])
  
      phase("latency", latency)
@@ -330,7 +367,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      # short lists with one observe gate in ten
      observed = [gate for r in (2, 3, 4, 5) for gate in rings[r][5::10]]
-@@ -1336,10 +1428,12 @@
+@@ -1336,10 +1463,12 @@
          for r in (2, 3, 4, 5):
              case.cycle()
              ring_gates(case, rng, rings[r - 1], rings[r])
@@ -343,7 +380,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      case.notes = [f"workload: phase {name} at lines {first} to {last}, {merged} merged entries"
                    for name, first, last, merged, *_ in case.phases]
-@@ -1359,7 +1453,8 @@
+@@ -1359,7 +1488,8 @@
  
  CASES = [
      ("directed", case_directed, "gate kinds, X inputs, unused fanins, sites on every pin, site errors, duplicate sites, "
@@ -353,19 +390,21 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                                  "fanins, an output site at every position of its fault's entries, sites that leave the "
                                  "site merger ahead of their faults' fanin entries"),
      ("random", case_random, "random levelized netlists with flops, faults and observe gates"),
-@@ -1368,8 +1463,9 @@
+@@ -1368,8 +1498,11 @@
                                              "words a bank in two blocks in a row in every lane, 13 detections held "
                                              "ahead of a full beat, bitmap marks from every slot of a block, a "
                                              "bank's second word beside other banks' entries of that word, three "
 -                                            "words of a bank in one block"),
 -    ("backpressure", case_backpressure, "L2 (run with random res_ready)"),
 +                                            "words of a bank in one block, DETECTED after 1024 detections at one "
-+                                            "gate, a clear between 40 detection words and the detections behind it"),
++                                            "gate, a clear between 40 detection words and the detections behind it, "
++                                            "DETECTED read past 32768 and 65536 as copies of one list report "
++                                            "its faults again"),
 +    ("backpressure", case_backpressure, "L2 (run with random res_ready), DETECTED read every 23 logic gates"),
      ("cycles", case_cycles, "L4, S4 (late write-back across a cycle start), stale fanins two and three cycles back, "
                              "age flags of every group of 32 gates, age flags of every gate by bit parity, the "
                              "directory way of every gate by bit parity"),
-@@ -1378,13 +1474,16 @@
+@@ -1378,13 +1511,16 @@
                                            "both halves written beside reads and read through every copy"),
      ("reset_traffic", case_reset_traffic, "L3, L5, S2 (resets of 1, 3, 8 and 40 cycles in traffic), the last gate "
                                            "before a reset read after it, a gate of every group of 32 read after a "
