@@ -377,6 +377,33 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r13_revision1_eco
+     - fse_tile (revision 1 ECO)
+     - ECO, first layout run
+     - -192.0
+     - -14,266
+     - +2.3 (FF)
+     -
+     - 0
+     - 9,671
+   * - r13_revision1_eco
+     - fse_tile (revision 1 ECO)
+     - ECO, routed and extracted
+     - +14.7
+     - 0
+     - +11.5 (FF)
+     -
+     - 0
+     - 9,675
+   * - r13_revision1_eco
+     - flat tile (revision 1)
+     - routed, extracted
+     - +1.6
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
