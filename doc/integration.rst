@@ -765,3 +765,57 @@ r12, are in the table below.
      - 2.45%
      - at most 2.5%
      - a clock leaf buffer in the west strip (sign-off), 2.867% with the lane's against 3%
+
+Revision 1
+----------
+
+Revision 1 is release 1.0's tile with the DETECTED register, built as an ECO on release 1.0's routed tile (record
+r13). For the array it changes the following, and nothing else:
+
+- DETECTED (0x24, read only) counts the fault reports sent since the last CLEAR or reset, in stream order. ID bits
+  15:12 read 1, so ID is 0x4653_0000_0000_1408. The interface description gives both.
+- A CLEAR now holds a result credit until its token leaves the assembly. The stream order and every latency figure
+  above stay as they are.
+- The ports, pins, outline and the partitions' places are release 1.0's, and the partitions' views are release 1.0's
+  files. The ECO's sign-off compares its layout with release 1.0's final database: no cell of release 1.0 moved, and
+  the ports, pins and outline are unchanged.
+- The top's four chains hold 3,656, 3,657, 3,655 and 3,655 flops (``scan_in[3:0]``), 36 more than in release 1.0,
+  14,623 in the top. The partitions' chains are unchanged, and the longest chain is still the front end's 4,522.
+- The tile's abstract has lost the 11 short ``VDD`` pieces on M9 at x 218.956 to 220.956 um, east of the front end.
+  The grid builder's channel repair had added them, because the lanes' halo begins 0.19 um west of the nearest
+  ``VDD`` M9 strap. They joined no partition grid, and nothing depends on them for its connection. The ECO removes
+  them with the 22 vias onto them and one M8 stub, and both supply nets stay in one piece. The abstract differs from
+  release 1.0's only by those 11 rectangles.
+- ``make handoff-eco`` writes revision 1's hand-off to ``build/handoff_eco`` with its manifest, in release 1.0's
+  layout: the ECO'd tile's GDS, abstract, Liberty, netlist, SPEF and constraints, and the partitions' views.
+
+Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing-eco``, run r13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Release 1.0 (setup, hold)
+   * - func, SS
+     - +1.6
+     - +17.0
+     - +1.6, +17.0
+   * - func, FF
+     - +167.9
+     - +10.4
+     - as in r12
+   * - shift, SS
+     - +6,191.9
+     - +17.0
+     - +6,198.5 (setup)
+
+The worst flat paths are inside the partitions, as in release 1.0. The registers behind the tile's inputs lie 11.1 to
+13.8 ps later against the flat mean than against the top's own, as before (``make clock-report-eco``).
+
+The ECO'd tile's own sign-off (run r13) passes every check but the ECO's own goals, which stand in the pending list:
+setup +22.0 ps at SS and hold +11.3 ps at FF, the port registers within 15.7 ps of their mean in func (against
+41.65 ps), and a static drop of 2.25% on ``VDD`` and 2.46% on ``VSS`` at the top, 2.73% and 2.87% through a lane with
+the lane's own. Revision 1 has not yet had its clean-checkout ``make signoff`` with the release bars.

@@ -44,6 +44,28 @@ rebuild of commit eba229d, whose flow made the finals of run r11, writes, and ev
 `runs/signoff.csv` to its six significant digits (the `record` check allows 2%). The figures stand in `runs/signoff.csv`, and [runs/](runs/index.rst) has the records. The SRAM macros
 have a typical view only, so every figure on a path to or from a macro, and the power and drop, are estimates.
 
+## Revision 1
+
+Revision 1 adds DETECTED (0x24), a count of the fault reports sent since the last CLEAR or reset, and gives the
+revision in ID bits 15:12 (specification, section Revision 1; [doc/interface.rst](doc/interface.rst)). It is built as
+an ECO on release 1.0's routed tile, which stays buildable as it is: the RTL, model, vector and bench changes are
+patches in [eco/](eco/) that make applies to a copy, and `make eco-tile` edits release 1.0's final tile database
+(record r13, at commit c6df1be). It is not yet released: its clean-checkout `make signoff` with the release bars has not been run.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Setup and hold of the ECO'd tile | slack at least 0 | setup +22.0 ps (SS), hold +11.3 ps (FF); port registers within 15.7 ps of their mean in `func`; drop 2.25% and 2.46%, 2.73% and 2.87% through a lane | sign-off `slack`, `clocks`, `ir`, `make ir-budget-eco`, run r13 | met |
+| Flat timing of the ECO'd tile | slack at least 0, both modes | func SS setup +1.6 ps, FF hold +10.4 ps; shift setup +6,191.9 ps | `make flat-timing-eco`, r13 | met |
+| Equivalence with the patched RTL | proved | proved (24 to 31 s), sign-off `equiv` and `rtl` pass | `make equivalence-eco`, sign-off, r13 | met |
+| Full scan | every new flop on a chain | 36 new flops on the top's four chains (3,656, 3,657, 3,655, 3,655); all 24 chains shift | `make scan-shift-eco`, r13 | met |
+| Cells moved | 0 | 0 | sign-off `frozen`, r13 | met |
+| Cells added (ECO's own goal) | at most 600 | 671 | sign-off `frozen`, r13 | missed, pending |
+| Cells removed (ECO's own goal) | at most 500 | 530 | sign-off `frozen`, r13 | missed, pending |
+| Nets rerouted (ECO's own goal) | at most 1,500 | 2,506 | sign-off `frozen`, r13 | missed, pending |
+| Bench, coverage and mutants on the patched sources | as release 1.0 | 12 bench runs pass; coverage passes; mutants 29 of 30 and 20 of 20, the survivor unreachable | sign-off `bench`, `coverage`, `mutants`, r13 | met |
+| SLVT share | at most 35% | 8.1% of the top's cells, 16.1% of the whole tile | `make vt-share-eco`, r13 | met |
+| Sign-off of the ECO'd tile | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and LVS among them; only the ECO's own goals are open | `signoff run signoff/fse_tile_eco.toml --record`, r13 | open |
+
 ## RTL freeze
 
 The RTL is frozen at commit 8f9847d. The outline that the starting utilizations give for it is derived in the
@@ -69,9 +91,15 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
   the ECO's input hold step keeps its own list of data inputs beside the SDC's, and nothing in CI keeps router-only
   commands out of the layout scripts.
 - Sign-off's DRC deck runs on a sample of each die's windows (449 of the tile's 2,244 in r12); the windows outside
-  the sample were not checked in any run. The tile's abstract carries 11 short `VDD` pieces on M9 in the channel east
-  of the front end, which the grid builder adds only together with the partitions' grids; which step of it adds
-  them has not been traced.
+  the sample were not checked in any run. Release 1.0's abstract carries 11 short `VDD` pieces on M9 in the channel
+  east of the front end. The grid builder's channel repair adds them, because the lanes' halo begins 0.19 um west of
+  the nearest `VDD` M9 strap, and they join no partition grid (record r13). Revision 1's ECO removes them, and its
+  abstract differs from release 1.0's by those 11 rectangles alone.
+- Revision 1: the ECO's own goals, set before its first run, are missed (671 cells added against 600, 530 removed
+  against 500, 2,506 nets rerouted against 1,500; `signoff/pending`), because the patch re-implements the selection
+  of the 34 read-word bits (record r13). Its clean-checkout `make signoff` with the release bars, which would make it
+  release 1.1, has not been run. One mutant of release 1.0's packer survives on the patched sources; no input reaches
+  it, as record r13 shows.
 - A whole sign-off run of the tile needs about 30 GB in its DRC step and took 1 hour 36
   minutes at 12 cores in r12, and the whole clean-checkout `make signoff` 2 hours 9 minutes.
 
@@ -90,16 +118,21 @@ and docutils. `build/` holds every generated file; it may be a link to a larger 
 | `make flat-timing` | Flat timing of the whole tile with every level's netlist and parasitics, both modes, SS and FF |
 | `make handoff` | The hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC |
 | `make bumps` | Writes the tile's supply bumps for the drop analysis (`signoff/fse_tile.bumps.toml`) from its grid |
-| `make signoff` | Every level from the RTL to GDS, `signoff run` at each level (partitions first), the checks, flat timing, the clock report and the drop sum; `SIGNOFF_FLAGS="--release -j 12"` applies the release bars at 12 cores a run |
+| `make signoff` | Every level from the RTL to GDS and revision 1's ECO, `signoff run` at each level and on the ECO'd tile (partitions first), the checks, flat timing, the clock report and the drop sum of both tiles; `SIGNOFF_FLAGS="--release -j 12"` applies the release bars at 12 cores a run |
 | `make clock-report` | Each level's insertion delay and the flat skew between the top's and the partitions' port registers |
 | `make ir-budget` | Each partition's worst drop plus the tile's, against 3% on each rail |
-| `signoff run signoff/NAME.toml` | Sign-off of one level (`fse_lane`, `fse_front`, `fse_tile`) |
+| `make eco-tile`, `make eco-checks` | Revision 1: the patched sources in `build/eco/src`, the ECO on release 1.0's routed tile in `build/fse_tile_eco`, and its proof, four-state start, scan shift and SLVT share |
+| `make handoff-eco`, `make flat-timing-eco`, `make clock-report-eco` | Revision 1's hand-off in `build/handoff_eco`, its flat timing and clock report |
+| `signoff run signoff/NAME.toml` | Sign-off of one level (`fse_lane`, `fse_front`, `fse_tile`), or of the ECO'd tile (`fse_tile_eco`) |
 
 `make ci` checks that the design descriptions and the generated vectors are up to date, runs the reference model's
 tests and the tests of the project's own check scripts, runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks
 on the tile and `lock`, `design`, `bench` on each partition, takes the flow at full size at every level, runs sign-off's
 early constraint check on each placed level, holds placed and routed slack, router DRC and unrouted nets to
-`signoff/pending`, and proves each level's last netlist equal to its RTL.
+`signoff/pending`, and proves each level's last netlist equal to its RTL. For revision 1 it runs the patched model's
+tests and checks its vectors, runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the patched
+sources, runs the ECO stage after the flow, holds its slack, router DRC and unrouted nets to `signoff/pending`, and
+proves its netlist equal to the patched RTL.
 
 ## Layout of the repository
 
@@ -112,6 +145,7 @@ early constraint check on each placed level, holds placed and routed slack, rout
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
 | `flow/` | Constraints by level and mode (`sdc/`), settings by level (`config/`), one script per stage (`scripts/`) |
 | `tools/` | Tool names, command lines and the synthesis script; see its README |
-| `signoff/` | Sign-off configuration of each level, the locked limits, and the pending list |
+| `eco/` | Revision 1: the patches to the RTL, model, vectors and bench, the logic patch script and the ECO stage |
+| `signoff/` | Sign-off configuration of each level and of the ECO'd tile, the locked limits, and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `scripts/` | The project's own small scripts (design descriptions, slack check, SLVT share, scan shift) |
