@@ -216,7 +216,6 @@ if {![llength $east_gates]} {
   error "no east strip clock gate found"
 }
 set sibling [nearest $east_gates $center]
-set gate_clock [[$sibling findITerm CLK] getNet]
 
 # A new flop on the ungated clock takes the leaf of the nearest flop of release 1.0 whose clock
 # comes straight from a tree buffer.
