@@ -237,23 +237,19 @@ foreach inst [$block getInsts] {
 }
 foreach iterm $clock_pins {
   set inst [$iterm getInst]
+  set neighbour [nearest $leaf_flops [$inst getLocation]]
+  if {$neighbour eq ""} {
+    error "no flop of the east strip hangs on a tree leaf"
+  }
+  set net [[$neighbour findITerm CLK] getNet]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     # The gate drives its 32 flops with no tree below it. The other gates sit high on the tree with
     # buffers below them, so a gate beside them would clock its flops about 70 ps before the mean.
     # It takes the leaf of the nearest ungated flop instead, which puts its flops one gate after the
     # mean, and its sibling's size, which the tree builder chose for a leaf of that spread.
-    set neighbour [nearest $leaf_flops [$inst getLocation]]
-    set net [[$neighbour findITerm CLK] getNet]
     $inst swapMaster [$sibling getMaster]
-    puts "[$inst getName] takes [$net getName] and [[$sibling getMaster] getName], beside [$neighbour getName]"
-  } else {
-    set neighbour [nearest $leaf_flops [$inst getLocation]]
-    if {$neighbour eq ""} {
-      error "no flop of the east strip hangs on a tree leaf"
-    }
-    set net [[$neighbour findITerm CLK] getNet]
-    puts "[$inst getName] takes [$net getName], beside [$neighbour getName]"
   }
+  puts "[$inst getName] takes [$net getName] as [[$inst getMaster] getName], beside [$neighbour getName]"
   $iterm connect $net
   dict set touched [$net getName] 1
 }
