@@ -271,3 +271,66 @@ def test_unreadable_netlist_fails(tmp_path, capsys, line):
     assert status == 1
     assert "netlist_patch:" in capsys.readouterr().err
     assert not out.exists()
+
+
+# A choice in front of logic that stays: r = ((a & b) | c) & !e, written so that no net of the patched
+# netlist holds the old (a & b) | c.
+def with_input_e(text):
+    return text.replace("(clk, scan_en, a, b, c, q, y)", "(clk, scan_en, a, b, c, e, q, y)").replace(
+        "  input c;\n", "  input c;\n  input e;\n")
+
+
+CHOICE = with_input_e(RESYNTHESIZED).replace("  wire _23_;\n", "  wire _23_;\n  wire _24_;\n  wire _25_;\n  wire _26_;\n").replace(
+    "  AO21x1_ASAP7_75t_SL _31_ (.A1(a), .A2(b), .B(c), .Y(_21_));",
+    "  INVx1_ASAP7_75t_L _34_ (.A(e), .Y(_24_));\n"
+    "  AND2x2_ASAP7_75t_L _35_ (.A(a), .B(_24_), .Y(_25_));\n"
+    "  AND2x2_ASAP7_75t_L _36_ (.A(c), .B(_24_), .Y(_26_));\n"
+    "  AO21x1_ASAP7_75t_SL _31_ (.A1(_25_), .A2(b), .B(_26_), .Y(_21_));")
+
+
+def run_choice(tmp_path):
+    return run(tmp_path, CHOICE, frozen=with_input_e(FROZEN), routed=with_input_e(ROUTED))
+
+
+def test_choice_in_front_of_old_logic_is_a_rectification(tmp_path):
+    status, out = run_choice(tmp_path)
+    assert status == 0
+    lists = tcl_lists(out)
+    assert lists["eco_cells"] == [["eco_rect0_0", "INVx1_ASAP7_75t_L"], ["eco_rect0_1", "AND2x2_ASAP7_75t_L"]]
+    pins = {(row[0], row[1]): row[2] for row in lists["eco_pins"]}
+    assert pins[("eco_rect0_0", "A")] == "e"
+    assert pins[("eco_rect0_1", "A")] == "net2"
+    assert pins[("eco_rect0_1", "B")] == "eco_net_rect0_0"
+    # The routed netlist's hold buffer is the old net's load, so it moves, and the register stays on it.
+    assert lists["eco_moves"] == [["hold1", "A", "eco_net_rect0"]]
+    assert "rectifications: 1 nets, 2 gates, 1 loads moved onto them" in out.with_suffix(".txt").read_text()
+
+
+def test_rectification_that_does_not_mend_leaves_a_copy(tmp_path, monkeypatch):
+    form = netlist_patch.gate_form
+
+    def wrong(masters, names, table):
+        gates = form(masters, names, table)
+        return gates[:-1] + [("OR2x2_ASAP7_75t_L", gates[-1][1])]
+
+    monkeypatch.setattr(netlist_patch, "gate_form", wrong)
+    status, out = run_choice(tmp_path)
+    assert status == 0
+    lists = tcl_lists(out)
+    assert ["u_top.r$_DFF_P_", "D", "eco_net_21"] in lists["eco_moves"]
+
+
+def test_wrong_rectification_fails_the_check(tmp_path, monkeypatch, capsys):
+    realize = netlist_patch.realize
+
+    def wrong(*args):
+        cells, moves = realize(*args)
+        cells = [netlist_patch.Cell(cell.name, "OR2x2_ASAP7_75t_L", cell.pins) if cell.name == "eco_rect0_1" else cell
+                 for cell in cells]
+        return cells, moves
+
+    monkeypatch.setattr(netlist_patch, "realize", wrong)
+    status, out = run_choice(tmp_path)
+    assert status == 1
+    assert "FAIL different: u_top.r$_DFF_P_ D" in capsys.readouterr().out
+    assert not out.exists()
