@@ -21,6 +21,10 @@ set start_status {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 global_route -start_incremental
 
 # NEW CELLS AND NETS
@@ -218,21 +222,46 @@ if {![llength $east_gates]} {
 set sibling [nearest $east_gates $center]
 
 # A new flop on the ungated clock takes the leaf of the nearest flop of release 1.0 whose clock
-# comes straight from a tree buffer.
-proc driver_master {net} {
+# comes from the clk pin through tree buffers alone. A leaf below a clock gate's tree is also driven
+# by a buffer, so the path is followed up to the pin.
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] getMaster] getName]
+      return $iterm
     }
   }
   return ""
 }
+proc ungated_leaf {net} {
+  set driver [driver_iterm $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  for {set level 0} {$level < 64} {incr level} {
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [driver_iterm $net]
+  }
+  return 0
+}
 set leaf_flops {}
+set ungated {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $start_status [$inst getName]]
-      && [regexp {^u_(assembly|output)\.} [$inst getName]]
-      && [string match BUF* [driver_master [[$inst findITerm CLK] getNet]]]} {
-    lappend leaf_flops $inst
+      && [regexp {^u_(assembly|output)\.} [$inst getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $ungated [$net getName]]} {
+      dict set ungated [$net getName] [ungated_leaf $net]
+    }
+    if {[dict get $ungated [$net getName]]} {
+      lappend leaf_flops $inst
+    }
   }
 }
 foreach iterm $clock_pins {
@@ -271,6 +300,79 @@ foreach inst $new_cells {
   $se connect $net
   dict set touched [$net getName] 1
 }
+
+# HOLD CHAINS BEHIND THE RECTIFICATIONS
+# A rectification gate (eco_rect*) lengthens the shortest paths through it as well as the longest, and
+# the registers behind it kept the hold buffers that release 1.0's repair gave the paths without it. Each
+# chain of those hold buffers between a rectification and the first register behind it, through at most
+# three gates of release 1.0, is taken out: its loads go back onto the net in front of it, and the sweep
+# below removes its buffers. The hold repair on routes puts back what the paths now need.
+proc is_hold_buffer {inst} {
+  expr {[dict exists $::start_status [$inst getName]] && [string match hold* [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]]}
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set bypassed {}
+set frontier {}
+foreach inst $new_cells {
+  if {[string match eco_rect* [$inst getName]]} {
+    lappend frontier [output_net $inst]
+  }
+}
+for {set depth 0} {$depth <= 3 && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $bypassed [$inst getName]]} {
+        continue
+      }
+      if {[is_hold_buffer $inst]} {
+        set chain [list $inst]
+        set last [output_net $inst]
+        while {[llength [$last getITerms]] == 2} {
+          set load {}
+          foreach other [$last getITerms] {
+            if {[$other isInputSignal]} {
+              set load [$other getInst]
+            }
+          }
+          if {$load eq {} || ![is_hold_buffer $load]} {
+            break
+          }
+          lappend chain $load
+          set last [output_net $load]
+        }
+        foreach load [$last getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        foreach buffer $chain {
+          dict set bypassed [$buffer getName] 1
+        }
+        dict set touched [$last getName] 1
+        dict set touched [$net getName] 1
+      } elseif {$depth < 3 && [dict exists $start_status [$inst getName]] && ![[$inst getMaster] isSequential]
+                && ![[$inst getMaster] isBlock]} {
+        set out [output_net $inst]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      }
+    }
+  }
+  set frontier [lsort -unique $next]
+}
+puts "took [dict size $bypassed] hold buffers off the paths behind the rectifications"
 
 # DEAD CELLS
 # Logic of release 1.0 that fed only the moved pins now drives nothing and is removed, a cell at a
@@ -425,11 +527,21 @@ detailed_placement
 # REPAIR ON PLACEMENT
 # The patch's cells come from synthesis unsized and unbuffered, where release 1.0's cells had the
 # placement-stage repair, so they get it here, on placement estimates, before any wire is drawn.
-# Release 1.0's cells are held and locked.
+# Release 1.0's cells are held and locked, and so are the nets that the ECO did not touch: on
+# placement estimates release 1.0's own paths read tens of picoseconds worse than on their routes,
+# and the repair, left free, buffered them by the hundred.
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_early $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]
+      && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 estimate_parasitics -placement
@@ -438,6 +550,9 @@ repair_timing -setup
 detailed_placement
 foreach inst $held_early {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 check_placement
 
