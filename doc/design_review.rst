@@ -351,7 +351,10 @@ observe gate with 1,059 detections over three lanes, lanes that run ahead of a C
      - The new gate takes an ungated leaf net of the tree (that of the nearest flop clocked straight from a leaf
        buffer), with its test enable on ``scan_en``.
      - Equivalence of the ECO's netlist with the patched RTL, scan shift through every chain, the clock report
-     - Passed in run r13: the ECO's netlist is proved equal, all 24 chains shift, and the gate takes an ungated leaf (record r13)
+     - Passed in run r13: the ECO's netlist is proved equal, all 24 chains shift, and the gate takes an ungated leaf (record r13).
+       Run r14 found the rule too weak: a leaf below another gate's tree is also driven by a buffer, and two new
+       ``sent_count`` flops took one, which the equivalence proof failed. The stage now follows each leaf up to the
+       clk pin through buffers alone, and the proof passes (record r14)
    * - R3
      - The ECO's sign-off named no proof against the revision 1 RTL, so nothing tied the routed database to it.
      - high
@@ -382,7 +385,8 @@ observe gate with 1,059 detections over three lanes, lanes that run ahead of a C
      - Fill is left out of the comparison. Every other cell of release 1.0 keeps its name, place and orientation,
        removed cells are counted, and the repair sizes new cells only.
      - Sign-off check frozen (placement) and the goals cells_moved and cells_removed
-     - Run r13: ``frozen`` passes with no cell moved and fill left out. The goal cells_removed is missed (530 against 500), see the pending list
+     - Run r13: ``frozen`` passes with no cell moved and fill left out. The goal cells_removed was missed (530 against 500).
+       Run r14: 134 removed, 0 moved, and the goal is met (record r14)
    * - R7
      - A patch input whose driver the routed database lacks had no rule, and a guess would connect the wrong net.
      - low

@@ -74,7 +74,8 @@ foreach pin $eco_pins {
 }
 
 # MOVED PINS
-# A register whose D function changed takes the new cone, and what fed it before is swept below.
+# A register whose D function changed takes the new cone, and what fed it before is swept below. The
+# loads of a rectified net move onto the rectification's last gate.
 foreach move $eco_moves {
   lassign $move inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -375,8 +376,8 @@ for {set depth 0} {$depth <= 3 && [llength $frontier]} {incr depth} {
 puts "took [dict size $bypassed] hold buffers off the paths behind the rectifications"
 
 # DEAD CELLS
-# Logic of release 1.0 that fed only the moved pins now drives nothing and is removed, a cell at a
-# time back through its inputs.
+# Logic of release 1.0 that fed only the moved pins, and the hold buffers taken off above, now drive
+# nothing and are removed, a cell at a time back through their inputs.
 proc drives_nothing {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
