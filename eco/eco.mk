@@ -124,3 +124,12 @@ clock-report-eco: $(ECO_FLAT_INPUT)/linked.txt
 .PHONY: ir-budget-eco
 ir-budget-eco:
 	python3 scripts/ir_budget.py --top fse_tile-eco $(BUILD)/signoff/fse_tile-eco $(BUILD)/signoff/fse_lane $(BUILD)/signoff/fse_front
+
+# PICTURE
+# The ECO'd tile with the cells that the ECO added marked, drawn from its GDS and DEF.
+.PHONY: picture-eco
+picture-eco: $(ECO_LEVEL)/picture.png
+
+$(ECO_LEVEL)/picture.png: $(ECO_LEVEL)/final.odb $(BUILD)/fse_tile/final.odb eco/picture_eco.py
+	$(PYTHON_EXE) eco/picture_eco.py $(ECO_LEVEL)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $(ECO_LEVEL)/final.def \
+	  $(BUILD)/fse_tile/final.def $@ 900
