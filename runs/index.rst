@@ -404,6 +404,33 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r14_eco_rectification
+     - fse_tile (revision 1 ECO)
+     - ECO by rectification, first layout run
+     - -65.5
+     - -89.6
+     - +11.5 (FF)
+     -
+     - 0
+     - 9,723
+   * - r14_eco_rectification
+     - fse_tile (revision 1 ECO)
+     - ECO, routed and extracted
+     - +3.6
+     - 0
+     - +11.5 (FF)
+     -
+     - 0
+     - 9,686
+   * - r14_eco_rectification
+     - flat tile (revision 1)
+     - routed, extracted
+     - +1.6
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.

@@ -51,15 +51,15 @@ fse_tile-eco,bench_cycles,15279
 fse_tile-eco,bench_gates_per_kcycle,1000
 fse_tile-eco,bench_latency_cycles,20
 fse_tile-eco,bench_merged_per_kcycle,32000
-fse_tile-eco,cell_area_um2,9674.75
+fse_tile-eco,cell_area_um2,9685.93
 fse_tile-eco,core_area_um2,216638
 fse_tile-eco,die_area_um2,216638
 fse_tile-eco,excepted_endpoints,48
 fse_tile-eco,exceptions,4
 fse_tile-eco,hold_slack_ns,0.011251
 fse_tile-eco,period_ns,0.833
-fse_tile-eco,power_mw,505.538
-fse_tile-eco,setup_slack_ns,0.021969
+fse_tile-eco,power_mw,505.536
+fse_tile-eco,setup_slack_ns,0.00788
 fse_tile-eco,synth_cells,36958
 fse_tile-eco,timed_endpoints,62680
-fse_tile-eco,wire_length_um,777183
+fse_tile-eco,wire_length_um,767469
