@@ -769,8 +769,8 @@ r12, are in the table below.
 Revision 1
 ----------
 
-Revision 1 is release 1.0's tile with the DETECTED register, built as an ECO on release 1.0's routed tile (record
-r13). For the array it changes the following, and nothing else:
+Revision 1 is release 1.0's tile with the DETECTED register, built as an ECO on release 1.0's routed tile (records
+r13 and r14; the figures here are r14's). For the array it changes the following, and nothing else:
 
 - DETECTED (0x24, read only) counts the fault reports sent since the last CLEAR or reset, in stream order. ID bits
   15:12 read 1, so ID is 0x4653_0000_0000_1408. The interface description gives both.
@@ -789,7 +789,7 @@ r13). For the array it changes the following, and nothing else:
 - ``make handoff-eco`` writes revision 1's hand-off to ``build/handoff_eco`` with its manifest, in release 1.0's
   layout: the ECO'd tile's GDS, abstract, Liberty, netlist, SPEF and constraints, and the partitions' views.
 
-Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing-eco``, run r13):
+Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing-eco``, run r14):
 
 .. list-table::
    :header-rows: 1
@@ -808,14 +808,18 @@ Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing
      - +10.4
      - as in r12
    * - shift, SS
-     - +6,191.9
+     - +6,200.1
      - +17.0
      - +6,198.5 (setup)
 
 The worst flat paths are inside the partitions, as in release 1.0. The registers behind the tile's inputs lie 11.1 to
-13.8 ps later against the flat mean than against the top's own, as before (``make clock-report-eco``).
+13.7 ps later against the flat mean than against the top's own, as before (``make clock-report-eco``). Within the top,
+the worst setup path moved from release 1.0's +51.8 ps to +7.9 ps at SS: it ends at ``u_output.res_data[23]``,
+through the two gates that the ECO put in front of a read-word bit.
 
-The ECO'd tile's own sign-off (run r13) passes every check but the ECO's own goals, which stand in the pending list:
-setup +22.0 ps at SS and hold +11.3 ps at FF, the port registers within 15.7 ps of their mean in func (against
-41.65 ps), and a static drop of 2.25% on ``VDD`` and 2.46% on ``VSS`` at the top, 2.73% and 2.87% through a lane with
-the lane's own. Revision 1 has not yet had its clean-checkout ``make signoff`` with the release bars.
+The ECO'd tile's own sign-off (run r14) passes every check of the design, the ECO's goals among them: setup +7.9 ps
+at SS and hold +11.3 ps at FF, the port registers within 15.7 ps of their mean in func (against 41.65 ps), and a
+static drop of 2.25% on ``VDD`` and 2.46% on ``VSS`` at the top, 2.73% and 2.87% through a lane with the lane's own.
+Its whole run failed ``levels`` only, because no partition run was in the build; ``levels``, ``power`` and ``ir``
+passed in a second run after the partitions' own runs. Revision 1 has not yet had its clean-checkout
+``make signoff`` with the release bars.

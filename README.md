@@ -49,22 +49,30 @@ have a typical view only, so every figure on a path to or from a macro, and the 
 Revision 1 adds DETECTED (0x24), a count of the fault reports sent since the last CLEAR or reset, and gives the
 revision in ID bits 15:12 (specification, section Revision 1; [doc/interface.rst](doc/interface.rst)). It is built as
 an ECO on release 1.0's routed tile, which stays buildable as it is: the RTL, model, vector and bench changes are
-patches in [eco/](eco/) that make applies to a copy, and `make eco-tile` edits release 1.0's final tile database
-(record r13, at commit c6df1be). It is not yet released: its clean-checkout `make signoff` with the release bars has not been run.
+patches in [eco/](eco/) that make applies to a copy, and `make eco-tile` edits release 1.0's final tile database.
+The logic patch keeps release 1.0's selection of the read word and puts two gates in front of each of its 34 output
+nets (a rectification, record r14), and the ECO's own goals are met. The figures below come from run r14, on the
+database that commit f716f05 makes (d2fd2cb rewrites it byte for byte). It is not yet released: its clean-checkout
+`make signoff` with the release bars has not been run.
+
+![ECO'd tile, cells added by the ECO in red](runs/tile_eco.png)
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup and hold of the ECO'd tile | slack at least 0 | setup +22.0 ps (SS), hold +11.3 ps (FF); port registers within 15.7 ps of their mean in `func`; drop 2.25% and 2.46%, 2.73% and 2.87% through a lane | sign-off `slack`, `clocks`, `ir`, `make ir-budget-eco`, run r13 | met |
-| Flat timing of the ECO'd tile | slack at least 0, both modes | func SS setup +1.6 ps, FF hold +10.4 ps; shift setup +6,191.9 ps | `make flat-timing-eco`, r13 | met |
-| Equivalence with the patched RTL | proved | proved (24 to 31 s), sign-off `equiv` and `rtl` pass | `make equivalence-eco`, sign-off, r13 | met |
-| Full scan | every new flop on a chain | 36 new flops on the top's four chains (3,656, 3,657, 3,655, 3,655); all 24 chains shift | `make scan-shift-eco`, r13 | met |
-| Cells moved | 0 | 0 | sign-off `frozen`, r13 | met |
-| Cells added (ECO's own goal) | at most 600 | 671 | sign-off `frozen`, r13 | missed, pending |
-| Cells removed (ECO's own goal) | at most 500 | 530 | sign-off `frozen`, r13 | missed, pending |
-| Nets rerouted (ECO's own goal) | at most 1,500 | 2,506 | sign-off `frozen`, r13 | missed, pending |
-| Bench, coverage and mutants on the patched sources | as release 1.0 | 12 bench runs pass; coverage passes; mutants 29 of 30 and 20 of 20, the survivor unreachable | sign-off `bench`, `coverage`, `mutants`, r13 | met |
-| SLVT share | at most 35% | 8.1% of the top's cells, 16.1% of the whole tile | `make vt-share-eco`, r13 | met |
-| Sign-off of the ECO'd tile | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and LVS among them; only the ECO's own goals are open | `signoff run signoff/fse_tile_eco.toml --record`, r13 | open |
+| Setup and hold of the ECO'd tile | slack at least 0 | setup +7.9 ps (SS), hold +11.3 ps (FF); port registers within 15.7 ps of their mean in `func` | sign-off `slack`, `clocks`, run r14 | met |
+| Drop of the ECO'd tile | 2.5% at the top, 3% per rail through a partition | top 2.25% (VDD) and 2.46% (VSS); 2.73% and 2.87% through a lane, 2.71% and 2.81% through the front end | sign-off `ir`, `make ir-budget-eco`, r14 | met |
+| Flat timing of the ECO'd tile | slack at least 0, both modes | func SS setup +1.6 ps, FF hold +10.4 ps; shift setup +6,200.1 ps | `make flat-timing-eco`, r14 | met |
+| Equivalence with the patched RTL | proved | proved in 27 s; sign-off `equiv` and `rtl` pass | `make equivalence-eco`, sign-off, r14 | met |
+| Full scan | every new flop on a chain | 36 new flops on the top's four chains (3,656, 3,657, 3,655, 3,655); all 24 chains shift | `make scan-shift-eco`, r14 | met |
+| Cells moved (ECO's own goal) | 0 | 0 | sign-off `frozen` and `goals`, r14 | met |
+| Cells added (ECO's own goal) | at most 600 | 407 (r13: 671) | sign-off `frozen` and `goals`, r14 | met |
+| Cells removed (ECO's own goal) | at most 500 | 134 (r13: 530) | sign-off `frozen` and `goals`, r14 | met |
+| Nets rerouted (ECO's own goal) | at most 1,500 | 1,040 (r13: 2,506) | sign-off `frozen` and `goals`, r14 | met |
+| Bench, coverage and mutants on the patched sources | as release 1.0 | 12 bench runs pass; lines 100%, branches 99.8%; mutants 29 of 30 and 20 of 20, the survivor unreachable (record r13) | sign-off `bench`, `coverage`, `mutants`, r14 | met |
+| DRC and LVS | clean | DRC deck clean on its 449 sampled windows, LVS passes | sign-off `drc`, `lvs`, r14 | met |
+| SLVT share | at most 35% | 8.0% of the top's cells, 16.1% of the whole tile | `make vt-share-eco`, r14 | met |
+| Sign-off of the ECO'd tile | SIGNOFF PASS | 29 checks pass in the whole run, DRC, LVS and the goals among them; `levels` failed there because no partition run was in the build, and passed in a run of `power`, `ir` and `levels` after the partitions' own runs (both SIGNOFF PASS) | `signoff run signoff/fse_tile_eco.toml --record`, r14 | met in two runs, not in one |
+| Release 1.1 | clean-checkout `make signoff` with the release bars | not run | | open |
 
 ## RTL freeze
 
@@ -95,11 +103,12 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
   east of the front end. The grid builder's channel repair adds them, because the lanes' halo begins 0.19 um west of
   the nearest `VDD` M9 strap, and they join no partition grid (record r13). Revision 1's ECO removes them, and its
   abstract differs from release 1.0's by those 11 rectangles alone.
-- Revision 1: the ECO's own goals, set before its first run, are missed (671 cells added against 600, 530 removed
-  against 500, 2,506 nets rerouted against 1,500; `signoff/pending`), because the patch re-implements the selection
-  of the 34 read-word bits (record r13). Its clean-checkout `make signoff` with the release bars, which would make it
-  release 1.1, has not been run. One mutant of release 1.0's packer survives on the patched sources; no input reaches
-  it, as record r13 shows.
+- Revision 1: its clean-checkout `make signoff` with the release bars, which would make it release 1.1, has not been
+  run; it takes about four hours (release 1.0's levels in 2 hours 9 minutes in r12, the ECO'd tile's whole run 1 hour
+  52 minutes in r14). The ECO's worst setup path, +7.9 ps, runs through a rectified read-word bit into
+  `u_output.res_data`. One mutant of release 1.0's packer survives on the patched sources; no input reaches it, as
+  record r13 shows. The picture script of the ECO'd tile repeats the view set-up of release 1.0's picture script,
+  which stays as released.
 - A whole sign-off run of the tile needs about 30 GB in its DRC step and took 1 hour 36
   minutes at 12 cores in r12, and the whole clean-checkout `make signoff` 2 hours 9 minutes.
 
