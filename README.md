@@ -50,7 +50,7 @@ Revision 1 adds DETECTED (0x24), a count of the fault reports sent since the las
 revision in ID bits 15:12 (specification, section Revision 1; [doc/interface.rst](doc/interface.rst)). It is built as
 an ECO on release 1.0's routed tile, which stays buildable as it is: the RTL, model, vector and bench changes are
 patches in [eco/](eco/) that make applies to a copy, and `make eco-tile` edits release 1.0's final tile database.
-The logic patch keeps release 1.0's selection of the read word and puts two gates in front of each of its 34 output
+The logic patch keeps release 1.0's selection of the read word and puts one or two gates in front of each of its 34 output
 nets (a rectification, record r14), and the ECO's own goals are met. The figures below come from run r14, on the
 database that commit f716f05 makes (d2fd2cb rewrites it byte for byte). It is not yet released: its clean-checkout
 `make signoff` with the release bars has not been run.
