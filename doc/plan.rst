@@ -1013,11 +1013,11 @@ model, cases and testbench changes are patches in ``eco/``, which make applies t
   strip (36 flops: 10, 10, 8 and 8), so the chains stay within two flops of each other. An even number of flops on a
   link keeps each chain's inversion count.
 - Clock: the new clock gate takes its clock from an ungated leaf net of the tree, that of the nearest east strip flop
-  whose clock net reaches the clk pin through tree buffers alone, and its test enable is ``scan_en``. The other gates sit high on the tree with
-  buffers below them, so a gate beside them would clock its 32 flops about 70 ps before the mean. On a leaf, the
-  count's flops are one gate after the mean, and the repair mends the hold that this costs. The gate takes the size
-  of the nearest east strip gate, since it drives its 32 flops with no tree below it. The four flops of the
-  registered c take the leaf of the nearest ungated flop.
+  whose clock net reaches the clk pin through tree buffers alone, and its test enable is ``scan_en``. The other gates
+  sit high on the tree with buffers below them, so a gate beside them would clock its 32 flops about 70 ps before the
+  mean. On a leaf, the count's flops are one gate after the mean, and the repair mends the hold that this costs. The
+  gate takes the size of the nearest east strip gate, since it drives its 32 flops with no tree below it. The four
+  flops of the registered c take the leaf of the nearest ungated flop.
 - Routing: only the nets that the patch touches are routed again, by incremental global and detailed routing, then the
   tile is extracted and the new paths are repaired.
 - Release 1.0's partition views are read unchanged, and the ECO's own sign-off configuration compares its database
