@@ -431,6 +431,51 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r15_release_1_1
+     - fse_lane
+     - release 1.1 sign-off, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +10.2
+     - 202
+     - 0
+     - 11,437
+   * - r15_release_1_1
+     - fse_front
+     - release 1.1 sign-off, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +0.6 (FF)
+     - 245
+     - 0
+     - 11,688
+   * - r15_release_1_1
+     - fse_tile
+     - release 1.1 sign-off of release 1.0's tile, SIGNOFF PASS
+     - +51.8
+     - 0
+     - +11.0 (FF)
+     - 57
+     - 0
+     - 9,646
+   * - r15_release_1_1
+     - fse_tile (revision 1 ECO)
+     - release 1.1 sign-off, SIGNOFF PASS
+     - +7.9
+     - 0
+     - +11.3 (FF)
+     -
+     - 0
+     - 9,686
+   * - r15_release_1_1
+     - flat tile (revision 1)
+     - routed, extracted
+     - +1.6
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
