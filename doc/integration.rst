@@ -10,7 +10,9 @@ Figures that depend on the layout name the run that made them. Release 1.0 is co
 every level from a clean checkout into the same 31 views, by SHA-256, as a rebuild of commit eba229d, whose flow
 made the finals of run r11 on the outline at RTL freeze, and every sign-off figure of r12 equals r11's record. The
 figures of r11 therefore hold for the release. The outline and the signal pins have not changed since
-run r09.
+run r09. Release 1.1 is commit 5e7831f. It is release 1.0 with the DETECTED register, built as an ECO on release
+1.0's routed tile, and what it changes for the array is in section Revision 1. Its run, r15, rebuilt release 1.0 and
+the ECO from a clean checkout, and every level gave SIGNOFF PASS with the release bars.
 
 Placement in the array
 ----------------------
@@ -770,7 +772,8 @@ Revision 1
 ----------
 
 Revision 1 is release 1.0's tile with the DETECTED register, built as an ECO on release 1.0's routed tile (records
-r13 and r14; the figures here are r14's). For the array it changes the following, and nothing else:
+r13 and r14). It is released as release 1.1, commit 5e7831f, whose clean-checkout run r15 gave the same figures as
+r14. For the array it changes the following, and nothing else:
 
 - DETECTED (0x24, read only) counts the fault reports sent since the last CLEAR or reset, in stream order. ID bits
   15:12 read 1, so ID is 0x4653_0000_0000_1408. The interface description gives both.
@@ -789,7 +792,7 @@ r13 and r14; the figures here are r14's). For the array it changes the following
 - ``make handoff-eco`` writes revision 1's hand-off to ``build/handoff_eco`` with its manifest, in release 1.0's
   layout: the ECO'd tile's GDS, abstract, Liberty, netlist, SPEF and constraints, and the partitions' views.
 
-Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing-eco``, run r14):
+Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing-eco``, run r15):
 
 .. list-table::
    :header-rows: 1
@@ -817,9 +820,9 @@ The worst flat paths are inside the partitions, as in release 1.0. The registers
 the worst setup path moved from release 1.0's +51.8 ps to +7.9 ps at SS: it ends at ``u_output.res_data[23]``,
 through the two gates that the ECO put in front of a read-word bit.
 
-The ECO'd tile's own sign-off (run r14) passes every check of the design, the ECO's goals among them: setup +7.9 ps
-at SS and hold +11.3 ps at FF, the port registers within 15.7 ps of their mean in func (against 41.65 ps), and a
-static drop of 2.25% on ``VDD`` and 2.46% on ``VSS`` at the top, 2.73% and 2.87% through a lane with the lane's own.
-Its whole run failed ``levels`` only, because no partition run was in the build; ``levels``, ``power`` and ``ir``
-passed in a second run after the partitions' own runs. Revision 1 has not yet had its clean-checkout
-``make signoff`` with the release bars.
+The ECO'd tile's own sign-off in run r15, with the release bars, gave SIGNOFF PASS. It passes every check of the
+design, the ECO's goals among them: setup +7.9 ps at SS and hold +11.3 ps at FF, the port registers within 15.7 ps of
+their mean in func (against 41.65 ps), and a static drop of 2.25% on ``VDD`` and 2.46% on ``VSS`` at the top, 2.73%
+and 2.87% through a lane with the lane's own. In the same run the lane, the front end and release 1.0's tile gave
+SIGNOFF PASS with release 1.0's figures, and every project script passed on both tiles. The ECO's goals were cells
+added at most 600 (407), cells removed at most 500 (134), cells moved 0 (0) and nets rerouted at most 1,500 (1,040).
