@@ -7,7 +7,55 @@ detected, and sends gate results and detections out of its east edge. It holds 6
 partition types, the front end (`fse_front`, the gate directory and good-machine evaluation) and the fault-list lane
 (`fse_lane`, placed four times), under a top level (`fse_tile`).
 
-![Routed tile](runs/tile.png)
+![Routed tile of release 1.1, with the cells that its ECO added in red](runs/tile_eco.png)
+
+**Release 1.1, commit 5e7831f.** Release 1.1 adds one register to release 1.0. DETECTED (0x24, read only) counts the
+fault reports sent since the last CLEAR or reset, in stream order, and ID bits 15:12 give the revision, 1
+(specification, section Revision 1; [doc/interface.rst](doc/interface.rst)). The change is an ECO on release 1.0's
+routed tile. Release 1.0's RTL, scripts and bench are unchanged and still rebuild its finals. The RTL, model, vector
+and bench changes are patches in [eco/](eco/) that make applies to a copy, and `make eco-tile` adds the new logic to
+release 1.0's final tile database without moving any of its cells. The logic change comes from a synthesis of the
+patched top compared with release 1.0's netlist, and mends 37 of release 1.0's nets, the 34 read-word bits among them,
+with one or two gates each (record r14). The partitions are release 1.0's, with the same files.
+`make signoff SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of commit 5e7831f rebuilt release 1.0's levels
+with the SHA-256 of run r12 and the ECO'd tile with that of run r14. The lane, the front end, release 1.0's tile and
+the ECO'd tile each gave SIGNOFF PASS with the release bars, and the project's scripts passed in the same run (run
+r15). The pending list is empty. The table gives each target with release 1.1's figure and the run that made it.
+
+| Target | Specification | Release 1.1 | Source | State |
+|---|---|---|---|---|
+| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane +0.38 ps, front end +10.7 ps, top +7.9 ps (release 1.0: +51.8 ps); flat +1.6 ps | sign-off `slack`, `make flat-timing-eco`, r15 | met |
+| Hold, 8 ps uncertainty | slack at least 0 | lane +10.2 ps, front end +0.6 ps, top +11.3 ps, all at FF; flat +10.4 ps (FF) | as above | met |
+| Scan shift at 100 MHz | slack at least 0 | flat setup +6,200.1 ps, hold +10.4 ps (FF) | `make flat-timing-eco`, r15 | met |
+| Latency, west to east | at most 20 cycles | 20 | bench on the patched sources, workload run, r15 | met |
+| Gate rate, short lists | 1,000 a kilocycle | 1,000 | as above | met |
+| Merged entries, long lists | 32,000 a kilocycle | 32,000 | as above | met |
+| West and east port budgets | 330 ps, 375 ps outside | sign-off `sdc`, `slack` and `clocks` pass on the ECO'd tile (port registers within 15.7 ps of their mean in `func`, against 41.65 ps); flat timing meets them with every level's parasitics | sign-off, `make flat-timing-eco`, r15 | met |
+| Outline, pins and partitions | release 1.0's (650.21 x 333.18 um, 1.95:1) | unchanged; no cell of release 1.0 moved | sign-off `frozen`, r15 | met |
+| Channels, layers, utilization | as release 1.0 | unchanged | sign-off `frozen` and `routing`, r15 | met |
+| SLVT share | at most 35% of cells | 8.0% of the top's cells, 16.1% of the whole tile | `make vt-share-eco`, r15 | met |
+| Static IR drop | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36%, top 2.25% and 2.46%; sum through a lane 2.73% and 2.87%, through the front end 2.71% and 2.81% | sign-off `ir`, `make ir-budget-eco`, r15 | met |
+| Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, 36,958 own cells | sign-off `size`, r15 | met |
+| Coverage | 90% of lines and branches | tile on the patched sources 100% and 99.8%; lane 99.5% and 99.0%, front end 100% | sign-off `coverage`, r15 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile on the patched sources 29 and 20 (the survivor unreachable, record r13); lane 29 and 19, front end 28 and 18 | sign-off `mutants`, r15 | met |
+| Equivalence | the ECO's netlist with the patched RTL, and every level | proved at every level | sign-off `equiv` and `rtl`, `make eco-checks`, `make checks`, r15 | met |
+| Full scan | every new flop on a chain | 36 new flops on the top's four chains; all 24 chains shift | `make eco-checks`, r15 | met |
+| DRC and LVS | clean | clean on the deck's sampled windows (449 of 2,244 at the tile); LVS passes | sign-off `drc`, `lvs`, r15 | met |
+| Cells added (ECO's goal) | at most 600 | 407 | sign-off `frozen` and `goals`, r15 | met |
+| Cells removed (ECO's goal) | at most 500 | 134 | as above | met |
+| Cells moved (ECO's goal) | 0 | 0 | as above | met |
+| Nets rerouted (ECO's goal) | at most 1,500 | 1,040 | as above | met |
+| Sign-off | SIGNOFF PASS at every level | lane, front end, release 1.0's tile and the ECO'd tile PASS with the release bars | `signoff run --release` in `make signoff`, r15 | met |
+| Release | clean-checkout `make signoff` with the release bars | every level PASS and every project script passes in one run | `make signoff SIGNOFF_FLAGS="--release -j 12"`, r15 | met |
+
+The figures come from run r15, the release run of commit 5e7831f. The partitions' and release 1.0's tile figures equal
+run r12's, and the ECO'd tile's equal run r14's, and the release bars' `record` check compared each with
+`runs/signoff.csv`. [runs/](runs/index.rst) has the records. The SRAM macros have a typical view only, so every
+figure on a path to or from a macro, and the power and drop, are estimates.
+
+## Release 1.0
+
+![Routed tile of release 1.0](runs/tile.png)
 
 **Release 1.0, commit 87ad462.** `make signoff SIGNOFF_FLAGS="--release -j 12"` from a clean checkout of that commit
 rebuilt every level from the RTL to GDS, and the lane, the front end and the tile each gave SIGNOFF PASS with the
@@ -44,36 +92,6 @@ rebuild of commit eba229d, whose flow made the finals of run r11, writes, and ev
 `runs/signoff.csv` to its six significant digits (the `record` check allows 2%). The figures stand in `runs/signoff.csv`, and [runs/](runs/index.rst) has the records. The SRAM macros
 have a typical view only, so every figure on a path to or from a macro, and the power and drop, are estimates.
 
-## Revision 1
-
-Revision 1 adds DETECTED (0x24), a count of the fault reports sent since the last CLEAR or reset, and gives the
-revision in ID bits 15:12 (specification, section Revision 1; [doc/interface.rst](doc/interface.rst)). It is built as
-an ECO on release 1.0's routed tile, which stays buildable as it is: the RTL, model, vector and bench changes are
-patches in [eco/](eco/) that make applies to a copy, and `make eco-tile` edits release 1.0's final tile database.
-The logic patch keeps release 1.0's selection of the read word and puts one or two gates in front of each of its 34 output
-nets (a rectification, record r14), and the ECO's own goals are met. The figures below come from run r14, on the
-database that commit f716f05 makes (d2fd2cb rewrites it byte for byte). It is not yet released: its clean-checkout
-`make signoff` with the release bars has not been run.
-
-![ECO'd tile, cells added by the ECO in red](runs/tile_eco.png)
-
-| Target | Specification | Measured | Source | State |
-|---|---|---|---|---|
-| Setup and hold of the ECO'd tile | slack at least 0 | setup +7.9 ps (SS), hold +11.3 ps (FF); port registers within 15.7 ps of their mean in `func` | sign-off `slack`, `clocks`, run r14 | met |
-| Drop of the ECO'd tile | 2.5% at the top, 3% per rail through a partition | top 2.25% (VDD) and 2.46% (VSS); 2.73% and 2.87% through a lane, 2.71% and 2.81% through the front end | sign-off `ir`, `make ir-budget-eco`, r14 | met |
-| Flat timing of the ECO'd tile | slack at least 0, both modes | func SS setup +1.6 ps, FF hold +10.4 ps; shift setup +6,200.1 ps | `make flat-timing-eco`, r14 | met |
-| Equivalence with the patched RTL | proved | proved in 27 s; sign-off `equiv` and `rtl` pass | `make equivalence-eco`, sign-off, r14 | met |
-| Full scan | every new flop on a chain | 36 new flops on the top's four chains (3,656, 3,657, 3,655, 3,655); all 24 chains shift | `make scan-shift-eco`, r14 | met |
-| Cells moved (ECO's own goal) | 0 | 0 | sign-off `frozen` and `goals`, r14 | met |
-| Cells added (ECO's own goal) | at most 600 | 407 (r13: 671) | sign-off `frozen` and `goals`, r14 | met |
-| Cells removed (ECO's own goal) | at most 500 | 134 (r13: 530) | sign-off `frozen` and `goals`, r14 | met |
-| Nets rerouted (ECO's own goal) | at most 1,500 | 1,040 (r13: 2,506) | sign-off `frozen` and `goals`, r14 | met |
-| Bench, coverage and mutants on the patched sources | as release 1.0 | 12 bench runs pass; lines 100%, branches 99.8%; mutants 29 of 30 and 20 of 20, the survivor unreachable (record r13) | sign-off `bench`, `coverage`, `mutants`, r14 | met |
-| DRC and LVS | clean | DRC deck clean on its 449 sampled windows, LVS passes | sign-off `drc`, `lvs`, r14 | met |
-| SLVT share | at most 35% | 8.0% of the top's cells, 16.1% of the whole tile | `make vt-share-eco`, r14 | met |
-| Sign-off of the ECO'd tile | SIGNOFF PASS | 29 checks pass in the whole run, DRC, LVS and the goals among them; `levels` failed there because no partition run was in the build, and passed in a run of `power`, `ir` and `levels` after the partitions' own runs (both SIGNOFF PASS) | `signoff run signoff/fse_tile_eco.toml --record`, r14 | met in two runs, not in one |
-| Release 1.1 | clean-checkout `make signoff` with the release bars | not run | | open |
-
 ## RTL freeze
 
 The RTL is frozen at commit 8f9847d. The outline that the starting utilizations give for it is derived in the
@@ -103,14 +121,14 @@ tile of 650.21 x 333.18 um. A later RTL change needs a reason from a report, a r
   east of the front end. The grid builder's channel repair adds them, because the lanes' halo begins 0.19 um west of
   the nearest `VDD` M9 strap, and they join no partition grid (record r13). Revision 1's ECO removes them, and its
   abstract differs from release 1.0's by those 11 rectangles alone.
-- Revision 1: its clean-checkout `make signoff` with the release bars, which would make it release 1.1, has not been
-  run; it takes about four hours (release 1.0's levels in 2 hours 9 minutes in r12, the ECO'd tile's whole run 1 hour
-  52 minutes in r14). The ECO's worst setup path, +7.9 ps, runs through a rectified read-word bit into
-  `u_output.res_data`. One mutant of release 1.0's packer survives on the patched sources; no input reaches it, as
-  record r13 shows. The picture script of the ECO'd tile repeats the view set-up of release 1.0's picture script,
-  which stays as released.
-- A whole sign-off run of the tile needs about 30 GB in its DRC step and took 1 hour 36
-  minutes at 12 cores in r12, and the whole clean-checkout `make signoff` 2 hours 9 minutes.
+- Release 1.1: the ECO's worst setup path at the top, +7.9 ps, runs through a rectified read-word bit into
+  `u_output.res_data`, where release 1.0's top had +51.8 ps. The rectification is chosen on simulation patterns, and
+  only the proof of the ECO's netlist against the patched RTL ties it to revision 1. One mutant of release 1.0's
+  packer survives on the patched sources; no input reaches it, as record r13 shows. The picture script of the ECO'd
+  tile repeats the view set-up of release 1.0's picture script, which stays as released.
+- A whole sign-off run of the tile needs about 30 GB in its DRC step. In r15 the clean-checkout `make signoff` took
+  4 hours 34 minutes at 12 cores a run, 1 hour 46 minutes of it for release 1.0's tile and 1 hour 59 minutes for the
+  ECO'd tile.
 
 ## Using the repository
 
