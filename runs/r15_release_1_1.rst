@@ -136,7 +136,9 @@ r14's, apart from the proof's time:
    PASS VSS fse_front: 0.358 % inside, 2.455 % in fse_tile-eco, 2.813 % (at most 3)
 
 Release 1.0's equivalence proofs took 27 s, 30 s and 19 s (lane, front end, tile), against 19 s, 22 s and 14 s in
-run r12, on the same netlists. Its flat timing gave r12's worst slacks in every mode and corner.
+run r12, on the same netlists. The first 26 lines of both flat timing
+comparisons (``compare.txt`` in each hand-off folder) equal line by line the excerpts of runs r12 and r14 that stand
+beside their records.
 
 Not run
 -------

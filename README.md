@@ -49,7 +49,7 @@ r15). The pending list is empty. The table gives each target with release 1.1's 
 | Release | clean-checkout `make signoff` with the release bars | every level PASS and every project script passes in one run | `make signoff SIGNOFF_FLAGS="--release -j 12"`, r15 | met |
 
 The figures come from run r15, the release run of commit 5e7831f. The partitions' and release 1.0's tile figures equal
-run r12's, and the ECO'd tile's equal run r14's, and the release bars' `record` check compared each with
+run r12's and the ECO'd tile's equal run r14's, as the release bars' `record` check found when it compared each with
 `runs/signoff.csv`. [runs/](runs/index.rst) has the records. The SRAM macros have a typical view only, so every
 figure on a path to or from a macro, and the power and drop, are estimates.
 
