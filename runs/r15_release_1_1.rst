@@ -112,13 +112,14 @@ The ECO'd tile's run, in the order that the command printed them:
 
 Unlike run r14, the ECO'd tile passed every check in one run, because the partitions' runs of the same build stood
 before it, so ``levels`` read their verdicts and ``power`` and ``ir`` counted their power. The one branch that the
-bench misses on the patched sources is release 1.0's packer branch of record r13.
+bench misses on the patched sources is in ``fse_compact.sv`` (line 123), a lane unit that the patches leave as
+released (the same SHA-256 as the lane's own source).
 
 Project scripts
 ---------------
 
-Every project script passed on both tiles. Release 1.0's scripts gave run r12's figures. The ECO'd tile's gave run
-r14's, apart from the proof's time:
+Every project script passed on both tiles. Release 1.0's scripts gave run r12's figures, and the ECO'd tile's gave
+run r14's:
 
 .. code-block:: text
 
@@ -136,16 +137,16 @@ r14's, apart from the proof's time:
    PASS VSS fse_front: 0.358 % inside, 2.455 % in fse_tile-eco, 2.813 % (at most 3)
 
 Release 1.0's equivalence proofs took 27 s, 30 s and 19 s (lane, front end, tile), against 19 s, 22 s and 14 s in
-run r12, on the same netlists. The first 26 lines of both flat timing
-comparisons (``compare.txt`` in each hand-off folder) equal line by line the excerpts of runs r12 and r14 that stand
-beside their records.
+run r12, on the same netlists. The first 26 lines of both flat timing comparisons (``compare.txt`` in each hand-off
+folder) equal line by line the excerpts of runs r12 and r14 that stand beside their records.
 
 Not run
 -------
 
 - A whole sign-off of either hand-off folder itself. Each tile's run read nine views (its GDS, and each partition's
   LEF and Liberty at three corners), and all nine have the SHA-256 that its hand-off's ``manifest.tsv`` lists. The
-  hand-offs hold no partition GDS of their own, since the tile's GDS contains them.
+  hand-offs hold no partition GDS of their own, since the tile's GDS contains them. This was compared for both
+  tiles' runs from the inputs that their reports list.
 - The DRC deck on the windows that the sampling did not draw (``--seed`` draws others).
 - Timing of the tile placed MX, and any check of the tile against the memory port's or the router's own views,
   which we do not have.
