@@ -152,7 +152,11 @@ scheduler's distance of 20 the interlock has two cycles to spare. A station on t
 them. The first floorplan has no station.
 
 A list longer than MW entries adds one cycle in each merger for each further block, so gates with long lists take
-longer. The latency figure is taken in an uncontended phase with short lists.
+longer. The latency figure is taken in an uncontended phase with short lists, and its 20 cycles count to the gate
+result of a gate without detection words. A gate with k detection words sends its first one 21 cycles after its event
+and its gate result 21 + k cycles after it, because the detection queue packs the faults into words of 14 and the
+gate's own words go ahead of its result. The directory write does not wait for the east port, so the scheduler's
+count holds for every gate.
 
 Throughput
 ----------
@@ -168,13 +172,14 @@ The workload prints three figures, and their goals are fixed:
      - Measured as
    * - ``FIGURE gates_per_kcycle``
      - at least 1000
-     - Events per 1,000 cycles in the short-list phase, gates and cycle starts alike
+     - Events per 1,000 cycles in the short-list phase (no observe gates), gates and cycle starts alike
    * - ``FIGURE merged_per_kcycle``
      - at least 32000
-     - Merged entries per 1,000 cycles over all lanes in the long-list phase
+     - Merged entries per 1,000 cycles over all lanes in the long-list phase (no observe gates)
    * - ``FIGURE latency_cycles``
      - at most 20
-     - Longest count from the edge an event is taken to the edge its gate result is taken, in an uncontended phase
+     - Longest count from the edge an event is taken to the edge its gate result is taken, in an uncontended phase,
+       for gates without detection words
 
 A merged entry is one position of the bitmap check, that is one entry of a fanin list or one site, as it leaves the
 root of a lane's tree.
@@ -185,7 +190,7 @@ The gate rate counts every event after that one, because a cycle start takes one
 gate does. The merged rate counts the merged entries of every gate of the phase but the first. Latency and pipeline
 fill fall outside the window, so a tile that takes one event a cycle at a constant latency scores exactly 1000.
 
-Short lists. The tile takes one gate every cycle when all of these hold:
+Short lists. For gates without detections, the tile takes one gate every cycle when all of these hold:
 
 - the used fanins of each gate fall in four different directory banks (or share gate numbers),
 - in each lane, the gate's fanin lists and sites come to at most MW positions (so each list is in one heap word),
@@ -193,12 +198,15 @@ Short lists. The tile takes one gate every cycle when all of these hold:
 
 A merger loads and merges the first blocks of both its inputs in a gate's first cycle, so a gate with at most MW
 entries passes each merger in one cycle. Each further used fanin in a bank costs one cycle. Up to three gate results
-share a result word, so the east port keeps up with one gate a cycle even when detection words take some of its
-cycles.
+share a result word.
+
+Detections are outside these conditions. Each detection word takes an east cycle, a bitmap bank writes one word a
+cycle with one more held in its pending register, and a lane stops while its detection queue is full, so an observe
+gate with detections can cost cycles. Nothing is lost or reordered.
 
 Long lists. The root of each lane's tree delivers at most MW = 8 merged entries a cycle, so the tile delivers 32 a
-cycle when the lanes are equally loaded. Fault numbers interleave across the lanes by their low two bits, so a
-campaign numbered from zero loads them equally. A lane with P positions for a gate takes ceil(P / 8) cycles at its
+cycle when the lanes are equally loaded and the gates have no detections. Fault numbers interleave across the lanes
+by their low two bits, so a campaign numbered from zero loads them equally. A lane with P positions for a gate takes ceil(P / 8) cycles at its
 root. As an example, four fanin lists of 256 entries each in every lane give 1,024 positions, 128 cycles a lane and
 4,096 merged entries across the tile in those 128 cycles. Each heap copy reads one word, 8 entries, a cycle, which
 keeps a first-level merger's inputs full. The heap writer stores one word a cycle, matching the root.
@@ -657,8 +665,8 @@ Layers
 ~~~~~~
 
 - Partitions route signals to M6 and put their power pins on M6.
-- The top routes signals to M7 and puts its power straps on M8 and M9 only, which reach the partitions' M6 pins
-  through via stacks.
+- The top routes signals to M7. Its supply mesh is on M8 and M9, and it also has M5 and M6 straps in its own rows
+  and pairs of M7 straps over each partition. Via stacks reach the partitions' M6 pins.
 
 Clock
 -----

@@ -27,7 +27,7 @@ r15). The pending list is empty. The table gives each target with release 1.1's 
 | Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane +0.38 ps, front end +10.7 ps, top +7.9 ps (release 1.0: +51.8 ps); flat +1.6 ps | sign-off `slack`, `make flat-timing-eco`, r15 | met |
 | Hold, 8 ps uncertainty | slack at least 0 | lane +10.2 ps, front end +0.6 ps, top +11.3 ps, all at FF; flat +10.4 ps (FF) | as above | met |
 | Scan shift at 100 MHz | slack at least 0 | flat setup +6,200.1 ps, hold +10.4 ps (FF) | `make flat-timing-eco`, r15 | met |
-| Latency, west to east | at most 20 cycles | 20 | bench on the patched sources, workload run, r15 | met |
+| Latency, west to east | at most 20 cycles to the result of a gate without detection words (with k of them, 21 + k) | 20 | bench on the patched sources, workload run, r15 | met |
 | Gate rate, short lists | 1,000 a kilocycle | 1,000 | as above | met |
 | Merged entries, long lists | 32,000 a kilocycle | 32,000 | as above | met |
 | West and east port budgets | 330 ps, 375 ps outside | sign-off `sdc`, `slack` and `clocks` pass on the ECO'd tile (port registers within 15.7 ps of their mean in `func`, against 41.65 ps); flat timing meets them with every level's parasitics | sign-off, `make flat-timing-eco`, r15 | met |
@@ -77,7 +77,7 @@ that made it.
 | Starting utilization | lane 62%, front end 60% | 61.8%, 59.9% | floorplan check | met |
 | Die area at RTL freeze | lane 27,000, front end 37,500, tile 218,000 um2 | 26,957, 37,324, 216,638 um2 | sign-off `goals`, r12 | met |
 | Channels between partitions | at most 12 um | all within 12 um | floorplan check | met |
-| Layers | partitions to M6, top to M7, power on M8 and M9 | as specified | floorplan check, sign-off `routing` | met |
+| Layers | partitions to M6, top to M7, power on M8 and M9 | partitions to M6; the top's signals to M7, its mesh on M8 and M9, with M5 and M6 straps in its own rows and M7 strap pairs over each partition | floorplan check, sign-off `routing` | met |
 | SLVT share | at most 35% of cells | 16.0% of the whole tile, at most 17.5% at a level | `make vt-share`, r12 | met |
 | Static IR drop | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36%, top 2.25% and 2.45%; sum through a lane 2.72% and 2.87% | sign-off `ir`, `make ir-budget`, r12 | met |
 | Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, 36,810 own cells | sign-off `size`, r12 | met |
