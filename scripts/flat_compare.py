@@ -9,6 +9,8 @@ CORNERS = os.environ.get("FLAT_CORNERS", "slow fast").split()
 KINDS = ["setup", "hold"]
 LEVELS = ["fse_lane", "fse_front", "fse_tile"]
 BOUNDARIES = ["front_to_lane", "lane_to_east", "west_to_front", "lane_to_writeback"]
+MODE_SECTIONS = {"shift": ["scan_enable"]}
+COLUMNS = BOUNDARIES + [name for mode in MODES for name in MODE_SECTIONS.get(mode, [])]
 SECTION = re.compile(r"^Boundary (\S+)\s*$", re.M)
 
 
@@ -57,6 +59,14 @@ def show(value):
     return "na" if value is None else f"{value:.1f}"
 
 
+def column_text(crossings, column):
+    """A section's worst slack, or a dash where the mode has no such section."""
+    if column not in crossings:
+        return "-"
+    path = crossings[column]
+    return show(path["slack"] if path else None)
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: flat_compare.py FLAT_DIR LEVELS_DIR")
@@ -99,7 +109,7 @@ def main():
                 # BOUNDARIES
                 # A boundary without its section or without a path is not timed, so it fails.
                 crossings = {}
-                for boundary in BOUNDARIES:
+                for boundary in BOUNDARIES + MODE_SECTIONS.get(mode, []):
                     found = sections.get(boundary)
                     path = min(found, key=lambda path: path["slack"]) if found else None
                     crossings[boundary] = path
@@ -137,7 +147,7 @@ def main():
     # COMPARISON
     printed = []
     printed.append(f"{'mode':6} {'corner':6} {'check':6} {'flat':>8} "
-                   + " ".join(f"{boundary:>17}" for boundary in BOUNDARIES) + " "
+                   + " ".join(f"{boundary:>17}" for boundary in COLUMNS) + " "
                    + " ".join(f"{level:>10}" for level in LEVELS))
     for mode in MODES:
         for corner in CORNERS:
@@ -145,10 +155,9 @@ def main():
                 worst, crossings = flat_figures[(mode, corner, kind)]
                 alone = [level_figures[(level, corner, kind)] if mode == "func" else None for level in LEVELS]
                 printed.append(f"{mode:6} {corner:6} {kind:6} {show(worst):>8} "
-                               + " ".join(f"{show(path['slack'] if path else None):>17}"
-                                          for path in crossings.values()) + " "
+                               + " ".join(f"{column_text(crossings, column):>17}" for column in COLUMNS) + " "
                                + " ".join(f"{show(value):>10}" for value in alone))
-    printed.append("worst path across each partition boundary:")
+    printed.append("worst path across each partition boundary, and from scan_en in shift:")
     for (mode, corner, kind), (_, crossings) in flat_figures.items():
         for boundary, path in crossings.items():
             if path:

@@ -107,6 +107,11 @@ set boundaries [dict create \
   west_to_front [list -through [boundary_pins u_front/in_* input]] \
   lane_to_writeback [list -through [boundary_pins u_lane*/rsp_* output] -through [boundary_pins u_front/wb_* input]]]
 
+# In shift, scan_en is data from its pin to the scan flops and clock gates of every level.
+if {$mode eq "shift"} {
+  dict set boundaries scan_enable [list -from [get_ports scan_en]]
+}
+
 # REPORTS
 # The ten worst paths of each check, then one section for each boundary.
 foreach {kind side} {setup max hold min} {

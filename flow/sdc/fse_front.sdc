@@ -24,11 +24,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # SCAN ENABLE
-if {$mode eq "shift"} {
-  # Shift mode holds scan_en high, so every flop loads from its scan input.
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # The tester holds scan_en low outside shift, so the scan multiplexers and test enables stay off.
+# The tester holds scan_en low outside shift, so the scan multiplexers and test enables stay off.
+# In shift it is timed from its pin like any input, to every scan flop and clock gate, because it
+# must settle before the first shift edge.
+if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -21,11 +21,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # SCAN ENABLE
-if {$mode eq "shift"} {
-  # Shift mode holds scan_en high, so every flop loads from its scan input.
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # The tester holds scan_en low outside shift, so the scan multiplexers and test enables stay off.
+# The tester holds scan_en low outside shift, so the scan multiplexers and test enables stay off.
+# In shift it is timed from its pin like any input, to every scan flop and clock gate, because it
+# must settle before the first shift edge.
+if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
