@@ -129,6 +129,70 @@ if {[info exists eco_input_hold_margin]} {
   }
 }
 
+# SCAN ENABLE
+# The func constraints hold scan_en at 0, so the stages before left its pin without a buffer and
+# its tree without hold repair, while shift times it from the pin with a minimum delay of 0. Hold
+# does not depend on the period, so with the case analysis lifted this session reads the shift
+# figures. The pin gets a buffer in front of all its loads, and in each round every net that
+# drives pins short of the margin gets one buffer in front of those pins. Only these nets are
+# routed again.
+unset_case_analysis [get_ports scan_en]
+set scan_enable_hold_margin 10       ;# ps, for sign-off's extraction
+set scan_enable_rounds 6
+set scan_enable_hold_buffer BUFx2_ASAP7_75t_L
+set scan_enable_buffers 0
+proc scan_enable_buffer {cell pins x y} {
+  global scan_enable_buffers
+  incr scan_enable_buffers
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name scan_enable_[set scan_enable_buffers] -net_name scan_enable_net_[set scan_enable_buffers]
+}
+proc centre {pins} {
+  global block dbu
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [$pin instance]]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+}
+
+set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
+if {[llength $port_loads] > 1 || ![string match BUF* [get_property [get_cells -of_objects $port_loads] ref_name]]} {
+  global_route -start_incremental
+  set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  scan_enable_buffer $port_buffer $port_loads [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  detailed_placement
+  route_again
+}
+
+for {set round 1} {$round <= $scan_enable_rounds} {incr round} {
+  set short [dict create]
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $scan_enable_hold_margin] {
+    set pin [get_property $path endpoint]
+    dict lappend short [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  puts "scan enable, round $round: [llength [concat {*}[dict values $short]]] pins under\
+    $scan_enable_hold_margin ps of hold on [dict size $short] nets"
+  if {![dict size $short]} {
+    break
+  }
+  global_route -start_incremental
+  dict for {net pins} $short {
+    scan_enable_buffer $scan_enable_hold_buffer $pins {*}[centre $pins]
+  }
+  detailed_placement
+  route_again
+}
+set worst [get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min] 0] slack]
+puts [format "scan enable: %d buffers, worst hold %.1f ps" $scan_enable_buffers $worst]
+set_case_analysis 0 [get_ports scan_en]
+
 # CHECK
 check_routes $build/eco_drc.rpt
 set channel [open $build/eco_drc.rpt]
