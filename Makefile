@@ -180,30 +180,24 @@ bumps: $(BUILD)/fse_tile/placed.odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(BUILD)/fse_tile/placed.def signoff/fse_tile.bumps.toml
 
 # SIGN-OFF
-# Every level from the RTL to GDS and the ECO of revision 1 on the routed tile, then the command at
-# each level, partitions first since the tops read their runs, then the project's own checks, flat
-# timing and clocks of release 1.0's tile and of the ECO'd one. Every step runs, and any miss fails
-# the target. SIGNOFF_FLAGS passes options to each run: `make signoff SIGNOFF_FLAGS=--release`
-# applies the release bars at every level, and `-j N` sets the cores of each run.
+# Every level from the RTL to GDS, then the command at each level, partitions first since the top
+# reads their runs, then the project's own checks, flat timing, the clocks and the drop sum. Every
+# step runs, and any miss fails the target. SIGNOFF_FLAGS passes options to each run:
+# `make signoff SIGNOFF_FLAGS=--release` applies the release bars at every level, and `-j N` sets
+# the cores of each run.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) place
 	$(MAKE) flow
 	$(MAKE) handoff
-	$(MAKE) eco-tile
-	$(MAKE) handoff-eco
 	@status=0; \
-	for config in fse_lane fse_front fse_tile fse_tile_eco; do \
+	for config in fse_lane fse_front fse_tile; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) ir-budget || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) flat-timing-eco || status=1; \
-	$(MAKE) clock-report-eco || status=1; \
-	$(MAKE) ir-budget-eco || status=1; \
 	exit $$status
 
 # DROP PER RAIL
@@ -215,4 +209,3 @@ ir-budget:
 include tools/checks.mk
 include tools/flat.mk
 include ci.mk
-include eco/eco.mk

@@ -4,10 +4,9 @@
 CI_OUT := $(BUILD)/signoff
 SIGNOFF := signoff
 
-.PHONY: ci ci-eco-sources ci-eco-bench ci-eco ci-netlist-checks ci-checks-tests ci-sources ci-model ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-slack-selftest ci-equivalence
+.PHONY: ci ci-netlist-checks ci-checks-tests ci-sources ci-model ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-slack-selftest ci-equivalence
 
-ci: ci-sources ci-model ci-checks-tests ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-equivalence ci-netlist-checks \
-  ci-eco-sources ci-eco-bench ci-eco
+ci: ci-sources ci-model ci-checks-tests ci-bench ci-partitions ci-flow ci-early ci-slack ci-final ci-equivalence ci-netlist-checks
 	@echo "ci: every stage passed"
 
 ci-sources:
@@ -91,28 +90,3 @@ ci-checks-tests:
 # The four-state start of the RTL, a shift through every chain of the last netlists and their SLVT share.
 ci-netlist-checks: ci-flow
 	$(MAKE) fourstate scan-shift vt-share
-
-# REVISION 1
-# The patched copy's model and cases, its bench, coverage and mutants, then the ECO stage on the
-# routed tile: its setup, hold, router violations and unrouted nets, and the proof of its netlist
-# against the patched RTL, each held to none unless signoff/pending lists it.
-ci-eco-sources: eco-sources
-	python3 -m pytest -q $(ECO_SRC)/model eco/test_netlist_patch.py
-	rm -rf $(ECO_BUILD)/cases-check && mkdir -p $(ECO_BUILD)/cases-check
-	python3 $(ECO_SRC)/model/gen_cases.py $(ECO_BUILD)/cases-check > /dev/null
-	diff -r -q $(ECO_BUILD)/cases-check $(ECO_SRC)/tests/cases
-
-ci-eco-bench: eco-sources
-	$(SIGNOFF) run signoff/fse_tile_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_fse_tile_eco
-
-ci-eco: ci-flow
-	$(MAKE) eco-tile
-	python3 scripts/slack_check.py --build $(BUILD) fse_tile_eco final setup hold drc unrouted
-	@key=fse_tile_eco-final-equivalence; \
-	if $(MAKE) -s equivalence-eco; then \
-	  if grep -q "^$$key " signoff/pending; then echo "FAIL $$key: proved equal, but signoff/pending still lists it"; exit 1; fi; \
-	elif grep -q "^$$key " signoff/pending; then \
-	  echo "LISTED $$key: not proved equal, listed in signoff/pending"; \
-	else \
-	  echo "FAIL $$key: not proved equal and not listed in signoff/pending"; exit 1; \
-	fi

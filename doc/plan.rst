@@ -992,42 +992,4 @@ ports stay as they are.
 Building revision 1
 ~~~~~~~~~~~~~~~~~~~
 
-Revision 1 is built as an ECO on the routed tile database of release 1.0, which stays buildable as it is. Its RTL,
-model, cases and testbench changes are patches in ``eco/``, which make applies to a copy of the sources.
-
-- Logic: the patched top is synthesized with release 1.0's script and settings. The netlist is compared with release
-  1.0's synthesized top, starting at registers, ports and partition pins, which keep their names. A gate matches when
-  it has the same cell and its inputs come from matched nets, so a matched net has the same function in both. Every
-  unmatched gate and new register, and every register whose D input changed, form the patch. The patch reads the
-  database's nets through their drivers' names, and gates of release 1.0 that then drive nothing are removed. A patch
-  input whose driver the routed database lacks stops the stage with the net's name, rather than taking a guess.
-  Where a register's new value is its old one except where a select net of the patched netlist holds, and there a
-  constant or a new register's output, the old net keeps its logic and one or two gates in front of its loads make
-  the choice (a rectification), when that needs fewer cells than a copy of the new cone. The 34 read-word bits of
-  DETECTED are made so, at the nets that feed all three output registers of each bit (record r14).
-- Proof: the ECO's final netlist is proved equal to the patched RTL, by the project's equivalence step and by the
-  ECO's own sign-off. That proof, not the matching, is what ties the database to revision 1.
-- Placement: new cells go on free sites near the cells they connect to, by a small quadratic placement of the new
-  cells alone with release 1.0's cells fixed, so that a chain of new cells lies along the line between the placed
-  cells it joins. Every placed cell is locked while the new ones are legalized, so none moves. Fill cells carry no logic and are taken out for the legalization and put back after
-  it, so the comparison with release 1.0 leaves them out, and every other instance keeps its name, place and
-  orientation. The top has no decap cells.
-- Repair: the new cells come from synthesis unsized and unbuffered, so they get the placement-stage repair on
-  placement estimates before routing, and the repair on extracted wires after it. Only new cells are sized, and new
-  buffers go on free sites. No cell of release 1.0 is resized or moved, and the placement-stage repair buffers no
-  net that the patch leaves alone. Release 1.0's hold buffers between a rectification and the registers behind it
-  are taken out, since the new gate lengthens those paths, and the hold repair on routes puts back what they need.
-- Scan: the new flops are scan flops, shared out in pairs over the top's four chains where each passes the east
-  strip (36 flops: 10, 10, 8 and 8), so the chains stay within two flops of each other. An even number of flops on a
-  link keeps each chain's inversion count.
-- Clock: the new clock gate takes its clock from an ungated leaf net of the tree, that of the nearest east strip flop
-  whose clock net reaches the clk pin through tree buffers alone, and its test enable is ``scan_en``. The other gates
-  sit high on the tree with buffers below them, so a gate beside them would clock its 32 flops about 70 ps before the
-  mean. On a leaf, the count's flops are one gate after the mean, and the repair mends the hold that this costs. The
-  gate takes the size of the nearest east strip gate, since it drives its 32 flops with no tree below it. The four
-  flops of the registered c take the leaf of the nearest ungated flop.
-- Routing: only the nets that the patch touches are routed again, by incremental global and detailed routing, then the
-  tile is extracted and the new paths are repaired.
-- Release 1.0's partition views are read unchanged, and the ECO's own sign-off configuration compares its database
-  with release 1.0's final tile database. Its goals are set from the patch before the first run: cells added, no cell
-  moved, and the nets rerouted.
+Revision 1 is part of the RTL, and the flow builds it like the rest of the design.

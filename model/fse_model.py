@@ -28,7 +28,9 @@ REG_CONTROL = 0x20
 REG_STATUS = 0x21
 REG_SIM_CYCLE = 0x22
 REG_ID = 0x23
-ID_VALUE = (0x4653 << 48) | (LANES << 8) | MERGE_WIDTH
+REG_DETECTED = 0x24
+REVISION = 1
+ID_VALUE = (0x4653 << 48) | (REVISION << 12) | (LANES << 8) | MERGE_WIDTH
 
 ST_STALE = 1 << 0
 ST_OVERFLOW = 1 << 1
@@ -297,6 +299,7 @@ class Tile:
         self.age_current = [False] * GATES
         self.age_last = [False] * GATES
         self.sim_cycle = 0
+        self.detected = 0
         for lane in self.lanes:
             lane.reset()
 
@@ -341,6 +344,8 @@ class Tile:
             return self.sim_cycle
         if address == REG_ID:
             return ID_VALUE
+        if address == REG_DETECTED:
+            return self.detected
         return 0
 
     def decode_sites(self, word):
@@ -411,6 +416,7 @@ class Tile:
                 for j, number in enumerate(chunk):
                     detection |= (number << 2 | l) << (19 + 16 * j)
                 detection_words.append(detection)
+                self.detected = (self.detected + len(chunk)) & 0xFFFFFFFF
             lane_fields.append(length | overflow << 11 | (1 if detections else 0) << 12)
 
         # directory write

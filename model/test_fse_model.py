@@ -65,7 +65,7 @@ def test_lfsr_sequence_and_period():
 # CONFIGURATION
 def test_registers():
     tile = m.Tile()
-    assert read(tile, m.REG_ID) == (0x4653 << 48) | (4 << 8) | 8
+    assert read(tile, m.REG_ID) == 0x4653_0000_0000_1408
     for address in (m.REG_CONTROL, m.REG_STATUS, m.REG_SIM_CYCLE, 0x24, 0xFF):
         assert read(tile, address) == 0
     tile.event(m.cfg_write_word(7, 0xDEAD_BEEF_0123_4567))
@@ -75,7 +75,7 @@ def test_registers():
     tile.event(m.cycle_word())
     tile.event(m.cycle_word())
     assert read(tile, m.REG_SIM_CYCLE) == 2
-    assert read(tile, m.REG_ID) == (0x4653 << 48) | (4 << 8) | 8
+    assert read(tile, m.REG_ID) == 0x4653_0000_0000_1408
     tile.event(m.cfg_write_word(m.REG_CONTROL, 1))
     assert read(tile, m.REG_SIM_CYCLE) == 0
     assert read(tile, 7) == 0xDEAD_BEEF_0123_4567
@@ -246,6 +246,74 @@ def test_checked_machine_in_later_block():
     assert lane.lfsr == m.lfsr_step(m.lfsr_step(0))
 
 
+# DETECTED
+def detecting_gates(tile, first, count, faults_per_gate=8):
+    """Observe gates, each a constant 0 with stuck-at-1 sites on its output, so every site is a detection."""
+    counts = []
+    for number in range(first, first + count):
+        tile.observe[number >> 6] |= 1 << (number & 63)
+        faults = [(number * 8 + j) % 0x10000 for j in range(faults_per_gate)]
+        words = gate(tile, number, sites=[m.site(fault, 0, 1) for fault in faults])
+        counts += [len(word["faults"]) for word in words if word["type"] == "detect"]
+    return counts
+
+
+def test_detected_is_sum_of_counts():
+    tile = m.Tile()
+    assert read(tile, m.REG_DETECTED) == 0
+    counts = detecting_gates(tile, 10, 5)
+    assert sum(counts) == 40
+    assert read(tile, m.REG_DETECTED) == 40
+    tile.event(m.cfg_write_word(0, 1 << 9))
+    for g in range(4):
+        gate(tile, g, sites=[m.site(4 * (8 * g + j) + 0x800, 0, 1) for j in range(8)])
+    words = gate(tile, 9, (0, 1, 2, 3), m.TT_XOR4)
+    counts = [len(word["faults"]) for word in words if word["type"] == "detect"]
+    assert counts == [14, 14, 4]
+    assert read(tile, m.REG_DETECTED) == 40 + 32
+    word = tile.event(m.cfg_read_word(m.REG_DETECTED))[0]
+    assert word == m.RES_CFG | m.REG_DETECTED << 2 | 72 << 18
+
+
+def test_clear_between_gates_restarts_detected():
+    tile = m.Tile()
+    before = detecting_gates(tile, 100, 3)
+    tile.event(m.cfg_write_word(m.REG_CONTROL, 1))
+    after = detecting_gates(tile, 200, 2, faults_per_gate=5)
+    assert sum(before) == 24 and sum(after) == 10
+    assert read(tile, m.REG_DETECTED) == 10
+    tile.event(m.cfg_write_word(m.REG_CONTROL, (1 << 64) - 1))
+    assert read(tile, m.REG_DETECTED) == 0
+
+
+def test_detected_ignores_writes():
+    tile = m.Tile()
+    detecting_gates(tile, 300, 2)
+    for address, data in ((m.REG_DETECTED, 0), (m.REG_DETECTED, (1 << 64) - 1), (m.REG_DETECTED, 5),
+                          (m.REG_CONTROL, 0xFFFE), (m.REG_STATUS, (1 << 64) - 1), (m.REG_SIM_CYCLE, 0)):
+        tile.event(m.cfg_write_word(address, data))
+        assert read(tile, m.REG_DETECTED) == 16
+    tile.event(m.cycle_word())
+    assert read(tile, m.REG_DETECTED) == 16
+
+
+def test_detected_after_reset_and_wrap():
+    tile = m.Tile()
+    detecting_gates(tile, 400, 1)
+    tile.reset()
+    assert read(tile, m.REG_DETECTED) == 0
+    tile.detected = 0xFFFF_FFFC
+    detecting_gates(tile, 500, 1)
+    assert read(tile, m.REG_DETECTED) == 4
+
+
+def test_id_holds_revision():
+    tile = m.Tile()
+    value = read(tile, m.REG_ID)
+    assert value == 0x4653_0000_0000_1408
+    assert m.bits(value, 12, 4) == 1 and m.bits(value, 8, 4) == 4 and m.bits(value, 0, 8) == 8
+
+
 # RESET AND CLEAR
 def test_reset_and_clear_forget_detections():
     tile = m.Tile()
@@ -358,6 +426,7 @@ def test_model_matches_second_implementation():
     for gate_number in observed:
         tile.observe[gate_number >> 6] |= 1 << (gate_number & 63)
     detections = 0
+    found_since_clear = 0
     for step in range(4000):
         if rng.random() < 0.01:
             tile.event(m.cycle_word())
@@ -366,6 +435,7 @@ def test_model_matches_second_implementation():
         if rng.random() < 0.002:
             tile.event(m.cfg_write_word(m.REG_CONTROL, 1))
             shadow = Shadow()
+            found_since_clear = 0
             continue
         number = rng.choice(numbers)
         fanins = [rng.choice(numbers) for _ in range(4)]
@@ -386,7 +456,11 @@ def test_model_matches_second_implementation():
         reported = {fault for word in words[:-1] for fault in m.decode_result(word)["faults"]}
         assert reported == found
         detections += len(found)
+        found_since_clear += len(found)
+        if step % 50 == 0:
+            assert read(tile, m.REG_DETECTED) == found_since_clear
     assert detections > 100
+    assert read(tile, m.REG_DETECTED) == found_since_clear
 
 
 # GENERATED VECTORS

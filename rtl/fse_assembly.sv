@@ -1,4 +1,4 @@
-// Result assembly: detection words and gate results in stream order, and STATUS.
+// Result assembly: detection words and gate results in stream order, STATUS and DETECTED.
 module fse_assembly
   import fse_pkg::*;
   import fse_tile_pkg::*;
@@ -7,6 +7,7 @@ module fse_assembly
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic [QUEUE_COUNT_BITS-1:0]     token_count,
   input  logic [WINDOW*TOKEN_BITS-1:0]    token_window,
@@ -52,6 +53,10 @@ module fse_assembly
   logic                   word_ready;
   logic [1:0]             gate_count;
   logic [3:0]             status_set;
+  logic [3:0]             sent_count;              // c of the word sent in the cycle before, else 0
+  logic                   detected_clear;
+  logic                   detected_clk;
+  logic [31:0]            detected;
 
   // UNPACK
   for (genvar k = 0; k < WINDOW; k++) begin : g_slot
@@ -180,8 +185,13 @@ module fse_assembly
           out_valid = out_room;
           token_pop = {1'b0, out_room};
           out_data[1:0] = RES_CFG;
-          out_data[EV_CFG_ADDR_LSB +: 8] = REG_STATUS;
-          out_data[EV_CFG_DATA_LSB +: 64] = {60'd0, status};
+          if (token_argument[0][0]) begin
+            out_data[EV_CFG_ADDR_LSB +: 8] = REG_DETECTED;
+            out_data[EV_CFG_DATA_LSB +: 64] = {32'd0, detected};
+          end else begin
+            out_data[EV_CFG_ADDR_LSB +: 8] = REG_STATUS;
+            out_data[EV_CFG_DATA_LSB +: 64] = {60'd0, status};
+          end
         end
         default: begin
           token_pop = 2'd1;
@@ -209,6 +219,35 @@ module fse_assembly
       end else begin
         status <= status | status_set;
       end
+    end
+  end
+
+  // DETECTED
+  // A sent word's c is added one cycle later, which keeps the adder off the word choice. A read or the clear
+  // token reaches the head at least two cycles after a word, since its gate's result goes out between, so
+  // it always sees the sum, and no word is sent while the clear token is at the head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_count <= '0;
+    end else begin
+      sent_count <= (|word_pop) ? word_count[4*word_lane +: 4] : 4'd0;
+    end
+  end
+
+  assign detected_clear = token_present[0] && token_type[0] == TOKEN_STATUS_CLEAR && token_argument[0][4];
+
+  fse_clock_gate u_detected_gate (
+    .clk     (clk),
+    .en      (!rst_n | (sent_count != 4'd0) | detected_clear),
+    .scan_en (scan_en),
+    .gclk    (detected_clk)
+  );
+
+  always_ff @(posedge detected_clk) begin
+    if (!rst_n || detected_clear) begin
+      detected <= '0;
+    end else begin
+      detected <= detected + 32'(sent_count);
     end
   end
 
@@ -240,6 +279,13 @@ module fse_assembly
         assert (!lane_done[l] || lane_window[(WINDOW*l)*LANE_FIELD_BITS + 12]);
       end
       assert (!quiet[0] || lane_done == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(|word_pop && detected_clear));
+      assert (sent_count == 4'd0 || !(token_present[0] && token_type[0] inside {TOKEN_STATUS_READ, TOKEN_STATUS_CLEAR}));
     end
   end
 

@@ -106,10 +106,11 @@ module fse_cfg
       is_observe_write <= next_kind == EV_CFG_WRITE && next_address[7:5] == 3'd0;
       is_clear <= next_kind == EV_CFG_WRITE && next_address == REG_CONTROL && next_data[EV_CFG_DATA_LSB];
       is_status_write <= next_kind == EV_CFG_WRITE && next_address == REG_STATUS;
-      is_status_read <= next_kind == EV_CFG_READ && next_address == REG_STATUS;
-      is_read_word <= next_kind == EV_CFG_READ && next_address != REG_STATUS;
+      is_status_read <= next_kind == EV_CFG_READ && (next_address == REG_STATUS || next_address == REG_DETECTED);
+      is_read_word <= next_kind == EV_CFG_READ && next_address != REG_STATUS && next_address != REG_DETECTED;
       makes_token <= next_kind == EV_GATE || next_kind == EV_CFG_READ
-                     || (next_kind == EV_CFG_WRITE && next_address == REG_STATUS);
+                     || (next_kind == EV_CFG_WRITE && next_address == REG_STATUS)
+                     || (next_kind == EV_CFG_WRITE && next_address == REG_CONTROL && next_data[EV_CFG_DATA_LSB]);
     end
   end
 
@@ -172,13 +173,15 @@ module fse_cfg
     end else if (address == REG_SIM_CYCLE) begin
       read_data = {32'd0, sim_cycle};
     end else if (address == REG_ID) begin
-      read_data = {16'h4653, 36'd0, 4'(LANES), 8'(MERGE_WIDTH)};
+      read_data = {16'h4653, 32'd0, 4'(REVISION), 4'(LANES), 8'(MERGE_WIDTH)};
     end else begin
       read_data = '0;
     end
   end
 
   // TOKEN
+  // CLEAR sends a STATUS write with no flag bits that clears DETECTED, so the count is cleared at the
+  // assembly in stream order.
   always_comb begin
     token_valid_next = admit & makes_token;
     read_valid_next = admit & is_read_word;
@@ -186,8 +189,10 @@ module fse_cfg
       token_next = {gate, TOKEN_GATE};
     end else if (is_status_write) begin
       token_next = {7'd0, write_data[3:0], TOKEN_STATUS_CLEAR};
+    end else if (is_clear) begin
+      token_next = {6'd0, 1'b1, 4'd0, TOKEN_STATUS_CLEAR};
     end else if (is_status_read) begin
-      token_next = {11'd0, TOKEN_STATUS_READ};
+      token_next = {10'd0, address == REG_DETECTED, TOKEN_STATUS_READ};
     end else begin
       token_next = {11'd0, TOKEN_READ};
     end

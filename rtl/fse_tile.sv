@@ -469,6 +469,7 @@ module fse_tile
   fse_assembly u_assembly (
     .clk            (clk),
     .rst_n          (east_rst_n),
+    .scan_en        (scan_en),
     .token_count    (token_count),
     .token_window   (token_window),
     .token_pop      (token_pop),

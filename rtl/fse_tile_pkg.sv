@@ -11,8 +11,12 @@ package fse_tile_pkg;
   localparam int TOKEN_BITS = 13;                  // type 1:0, argument 12:2
   localparam logic [1:0] TOKEN_GATE = 2'd0;        // argument is the gate number
   localparam logic [1:0] TOKEN_READ = 2'd1;        // read word waits in its own queue
-  localparam logic [1:0] TOKEN_STATUS_READ = 2'd2;
-  localparam logic [1:0] TOKEN_STATUS_CLEAR = 2'd3; // argument 3:0 holds the bits to clear
+  localparam logic [1:0] TOKEN_STATUS_READ = 2'd2;  // argument 0 selects DETECTED
+  localparam logic [1:0] TOKEN_STATUS_CLEAR = 2'd3; // argument 3:0 holds the bits to clear, 4 clears DETECTED
+  localparam int REVISION = 1;                     // ID bits 15:12
+
+  // REGISTERS AT THE ASSEMBLY
+  localparam logic [7:0] REG_DETECTED = 8'h24;
 
   // READ WORDS
   localparam int READ_CREDITS = 4;                 // read words in flight, west to east
