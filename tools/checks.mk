@@ -52,28 +52,3 @@ vt-share: netlists
 # TESTS OF THE CHECKS
 test-checks:
 	python3 -m pytest -q tests/checks tools/eqcheck tools/fourstate
-
-# REVISION 1
-# The ECO's netlist against the patched RTL, the patched RTL's four-state start on the patched bench,
-# its chains behind the partitions' and its SLVT share, each in work folders of its own.
-ECO_CHECK_RTL = $(addprefix $(BUILD)/eco/src/,$(RTL))
-ECO_NETLIST := $(BUILD)/fse_tile_eco/final.v
-
-.PHONY: eco-checks equivalence-eco fourstate-eco scan-shift-eco vt-share-eco
-
-eco-checks: equivalence-eco fourstate-eco scan-shift-eco vt-share-eco
-
-equivalence-eco: eco-sources
-	@RTL="$(ECO_CHECK_RTL)" BLACKBOXES_fse_tile="$(BLACKBOXES_fse_tile)" THREADS=$(CHECK_THREADS) \
-	  tools/eqcheck/eqcheck.sh $(CHECKS)/eqcheck_eco fse_tile $(ECO_NETLIST)
-
-fourstate-eco: eco-sources
-	@RTL="$(ECO_CHECK_RTL)" BENCH=$(BUILD)/eco/src/tb/fse_tile_tb.sv THREADS=$(CHECK_THREADS) \
-	  tools/fourstate/fourstate.sh $(CHECKS)/fourstate_eco +case=directed +cases_dir=$(BUILD)/eco/src/tests/cases
-
-scan-shift-eco: netlist-fse_lane netlist-fse_front
-	@THREADS=$(CHECK_THREADS) tools/fourstate/scan_shift.sh $(CHECKS)/scan_shift_eco \
-	  $(foreach level,fse_lane fse_front,$(level) $(call last_netlist,$(level))) fse_tile $(ECO_NETLIST)
-
-vt-share-eco: netlist-fse_lane netlist-fse_front
-	@python3 scripts/vt_share.py $(foreach level,fse_lane fse_front,$(level)=$(call last_netlist,$(level))) fse_tile=$(ECO_NETLIST)
