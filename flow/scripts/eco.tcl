@@ -137,7 +137,7 @@ if {[info exists eco_input_hold_margin]} {
 # drives pins short of the margin gets one buffer in front of those pins. Only these nets are
 # routed again.
 unset_case_analysis [get_ports scan_en]
-set scan_enable_hold_margin 10       ;# ps, for sign-off's extraction
+set scan_enable_hold_margin 25       ;# ps; sign-off read up to 15 ps less than the flow
 set scan_enable_rounds 6
 set scan_enable_hold_buffer BUFx2_ASAP7_75t_L
 set scan_enable_buffers 0
@@ -146,6 +146,21 @@ proc scan_enable_buffer {cell pins x y} {
   incr scan_enable_buffers
   insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
     -buffer_name scan_enable_[set scan_enable_buffers] -net_name scan_enable_net_[set scan_enable_buffers]
+}
+# Only the new buffers move in legalization, so that no path of func changes.
+proc place_new_buffers {} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 proc centre {pins} {
   global block dbu
@@ -166,7 +181,7 @@ if {[llength $port_loads] > 1 || ![string match BUF* [get_property [get_cells -o
   set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
   scan_enable_buffer $port_buffer $port_loads [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-  detailed_placement
+  place_new_buffers
   route_again
 }
 
@@ -186,7 +201,7 @@ for {set round 1} {$round <= $scan_enable_rounds} {incr round} {
   dict for {net pins} $short {
     scan_enable_buffer $scan_enable_hold_buffer $pins {*}[centre $pins]
   }
-  detailed_placement
+  place_new_buffers
   route_again
 }
 set worst [get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min] 0] slack]
