@@ -138,8 +138,7 @@ if {[info exists eco_input_hold_margin]} {
 # routed again.
 unset_case_analysis [get_ports scan_en]
 set scan_enable_hold_margin 25       ;# ps; sign-off read up to 15 ps less than the flow
-set scan_enable_rounds 6
-set scan_enable_hold_buffer BUFx2_ASAP7_75t_L
+set scan_enable_rounds 8
 set scan_enable_buffers 0
 proc scan_enable_buffer {cell pins x y} {
   global scan_enable_buffers
@@ -161,6 +160,18 @@ proc place_new_buffers {} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+}
+# A new buffer takes the size of the buffer that drives the pins now, which meets the slew limit with
+# the same loads. A BUFx2 in front of 56 pins read 393 ps against 320.
+proc driver_size {net} {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver]} {
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match BUF* $cell]} {
+      return $cell
+    }
+  }
+  return $::port_buffer
 }
 proc centre {pins} {
   global block dbu
@@ -199,7 +210,7 @@ for {set round 1} {$round <= $scan_enable_rounds} {incr round} {
   }
   global_route -start_incremental
   dict for {net pins} $short {
-    scan_enable_buffer $scan_enable_hold_buffer $pins {*}[centre $pins]
+    scan_enable_buffer [driver_size $net] $pins {*}[centre $pins]
   }
   place_new_buffers
   route_again
