@@ -714,7 +714,8 @@ Tile ports. The outside delays are fixed, and the inside gets what is left.
      - 2.5 ns
      - 10 - 2.5 - 0.025 = 7.475 ns
 
-In func, ``scan_en`` is held at 0 by case analysis, and the scan ports carry no functional data.
+In func, ``scan_en`` is held at 0 by case analysis, and the scan ports carry no functional data. In shift,
+``scan_en`` is timed from its pin like the other scan ports, to every scan flop and clock gate.
 
 Partition ports. Every partition port is registered inside its partition, so the inside of a port needs only the
 flop's own timing and a short port wire. At an output we give the inside 150 ps (clock to QN, 55 to 90 ps, the
@@ -868,8 +869,9 @@ At about 1.4 W/mm2 over 0.650 x 0.333 = 0.2166 mm2 the tile draws about 300 mW. 
 estimates.
 
 The static drop limit is 3% of the supply on each rail. The drops of the levels add along the path from a bump to a
-cell, so we split the limit: 0.5% inside a partition and 2.5% in the top. Bumps stand at most 50 um apart on each
-rail, about 14 x 7 sites a rail over the tile. Each bump is modelled as points on the M9 straps under its pad, as the
+cell, so we split the limit: 0.5% inside a partition and 2.5% in the top. The chip must give the tile bumps at most
+40 um apart on each rail, 16 x 8 sites a rail over the tile. The ``VDD`` bumps start 20 um from the tile's south-west
+corner in x and in y, and the ``VSS`` bumps sit half a pitch off them in both. Each bump is modelled as points on the M9 straps under its pad, as the
 pad feeds them, not as one point. The top's sign-off IR check runs with these sources. A partition's check feeds
 its M6 supply pins as ideal sources, so the drop along a partition pin between the top's via stacks is counted
 in neither share. The top's grid therefore lands a via stack on every partition pin at its edges and middle line,
