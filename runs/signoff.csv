@@ -1,36 +1,36 @@
 name,figure,value
-fse_front,bench_cycles,15269
+fse_front,bench_cycles,15279
 fse_front,bench_gates_per_kcycle,1000
 fse_front,bench_latency_cycles,20
 fse_front,bench_merged_per_kcycle,32000
-fse_front,cell_area_um2,11688
+fse_front,cell_area_um2,11691.3
 fse_front,core_area_um2,37324.2
 fse_front,die_area_um2,37324.2
 fse_front,excepted_endpoints,0
-fse_front,exceptions,2
-fse_front,hold_slack_ns,0.000638
+fse_front,exceptions,1
+fse_front,hold_slack_ns,0.00268
 fse_front,period_ns,0.833
-fse_front,power_mw,111.961
-fse_front,setup_slack_ns,0.010665
+fse_front,power_mw,111.96
+fse_front,setup_slack_ns,0.010285
 fse_front,synth_cells,52260
-fse_front,timed_endpoints,77444
-fse_front,wire_length_um,709611
-fse_lane,bench_cycles,15269
+fse_front,timed_endpoints,95909
+fse_front,wire_length_um,709777
+fse_lane,bench_cycles,15279
 fse_lane,bench_gates_per_kcycle,1000
 fse_lane,bench_latency_cycles,20
 fse_lane,bench_merged_per_kcycle,32000
-fse_lane,cell_area_um2,11436.6
+fse_lane,cell_area_um2,11444.5
 fse_lane,core_area_um2,26956.8
 fse_lane,die_area_um2,26956.8
 fse_lane,excepted_endpoints,0
-fse_lane,exceptions,2
+fse_lane,exceptions,1
 fse_lane,hold_slack_ns,0.010219
 fse_lane,period_ns,0.833
-fse_lane,power_mw,96.9838
-fse_lane,setup_slack_ns,0.000381
+fse_lane,power_mw,96.9479
+fse_lane,setup_slack_ns,0.000423
 fse_lane,synth_cells,60521
-fse_lane,timed_endpoints,62298
-fse_lane,wire_length_um,546094
+fse_lane,timed_endpoints,77089
+fse_lane,wire_length_um,546513
 fse_tile,bench_cycles,15269
 fse_tile,bench_gates_per_kcycle,1000
 fse_tile,bench_latency_cycles,20
@@ -47,19 +47,3 @@ fse_tile,setup_slack_ns,0.05175
 fse_tile,synth_cells,36816
 fse_tile,timed_endpoints,62534
 fse_tile,wire_length_um,760873
-fse_tile-eco,bench_cycles,15279
-fse_tile-eco,bench_gates_per_kcycle,1000
-fse_tile-eco,bench_latency_cycles,20
-fse_tile-eco,bench_merged_per_kcycle,32000
-fse_tile-eco,cell_area_um2,9685.93
-fse_tile-eco,core_area_um2,216638
-fse_tile-eco,die_area_um2,216638
-fse_tile-eco,excepted_endpoints,48
-fse_tile-eco,exceptions,4
-fse_tile-eco,hold_slack_ns,0.011251
-fse_tile-eco,period_ns,0.833
-fse_tile-eco,power_mw,505.536
-fse_tile-eco,setup_slack_ns,0.00788
-fse_tile-eco,synth_cells,36958
-fse_tile-eco,timed_endpoints,62680
-fse_tile-eco,wire_length_um,767469
