@@ -157,12 +157,13 @@ Budgets
      - An IR split of 1% in a partition and 2% in the top at about 1.4 W/mm2. With each bump as a single source point
        the top alone reads about 2.7%.
      - medium
-     - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 50 um apart on each rail, each as
-       points on the M9 straps under its pad.
+     - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 40 um apart on each rail, each as
+       points on the M9 straps under its pad. At 50 um the top reads 6.64% on VSS (record r16).
      - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
-     - Run r11: the lane drops 0.47% and the front end 0.46% (limit 0.5%); the tile drops 2.25% (VDD) and 2.45%
-       (VSS) from bumps 40 um apart against 2.5%, and the sum through a lane is 2.87% at most against 3%. Run r08
-       read 4.25% and 4.27% at the tile before its grid was split by partition (record r09_tile_drop)
+     - Run r16: the lane drops 0.47% and the front end 0.46% (limit 0.5%); the tile's drop from bumps 40 um apart
+       was not judged in r16 (its run ended first); run r15 read 2.25% and 2.46% on release 1.1's tile with the same
+       grid, and 2.87% at most through a lane against 3%. Run r08 read 4.25% and 4.27%
+       at the tile before its grid was split by partition (record r09_tile_drop)
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.
@@ -421,3 +422,7 @@ observe gate with 1,059 detections over three lanes, lanes that run ahead of a C
        release 1.1.
      - Reading of the documents
      - Top and Reset sections updated, and the integration note has a section Revision 1
+
+Revision 1 is now built by the flow from the RTL (run r16). R2, R3, R6, R7 and R8 concern release 1.1's ECO and hold
+for that release. In run r16 every level's netlist is proved equal to its RTL, every chain shifts, and the top's four
+chains hold 3,655 to 3,656 flops.

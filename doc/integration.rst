@@ -6,13 +6,12 @@ to know about one tile: its place and outline, its ports and budgets, clock, res
 budgets, the scripts that shape the layout, and the views we hand off. The function and the formats are in the
 interface description, and every limit is in the specification.
 
-Figures that depend on the layout name the run that made them. Release 1.0 is commit 87ad462. Its run, r12, rebuilt
-every level from a clean checkout into the same 31 views, by SHA-256, as a rebuild of commit eba229d, whose flow
-made the finals of run r11 on the outline at RTL freeze, and every sign-off figure of r12 equals r11's record. The
-figures of r11 therefore hold for the release. The outline and the signal pins have not changed since
-run r09. Release 1.1 is commit 5e7831f. It is release 1.0 with the DETECTED register, built as an ECO on release
-1.0's routed tile, and what it changes for the array is in section Revision 1. Its run, r15, rebuilt release 1.0 and
-the ECO from a clean checkout, and every level gave SIGNOFF PASS with the release bars.
+Figures that depend on the layout name the run that made them. Run r16 is the layout of release 1.2, which builds
+revision 1 from the RTL and times ``scan_en`` in shift. The lane and the front end gave SIGNOFF PASS. The tile's
+whole run ended with the session before its timing, power, drop and DRC verdicts, so the tile's own sign-off
+figures of r16 are missing below, and release 1.1 stays the signed-off release. The outline and the
+signal pins have not changed since run r09, so the figures of earlier runs for them still hold. Release 1.0 (commit
+87ad462, run r12) and release 1.1 (commit 5e7831f, run r15) are the earlier releases.
 
 Placement in the array
 ----------------------
@@ -207,7 +206,7 @@ buffers until the partition's port registers, at the insertion measured on the r
 registers on its pins at SS and FF. Sign-off holds the port registers of each level within 5% of the period of
 their mean. ``make clock-report`` measures each level alone and the flat skew.
 
-.. list-table:: Clock figures, run r11
+.. list-table:: Clock figures, run r16
    :header-rows: 1
    :widths: 18 16 16 16 14 20
 
@@ -218,11 +217,11 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
      - Skew (ps)
      - Port register skew (ps)
    * - ``fse_tile``
-     - 553.3
-     - 415.3
-     - 336.5
-     - 38.4
-     - 19.8 in shift, 16.2 in func
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
    * - ``fse_front``
      - 310.6
      - 228.2
@@ -237,11 +236,11 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
      - 16.2
 
 Insertion is the mean arrival at the level's own registers, from the level's ``clk`` pin, in func, from the level's
-whole sign-off run (``clock_arrival_clk_func_SS_ns`` and the like, ``clock_skew_ns`` and ``port_skew_ns`` in its
-report). The tile's figure leaves out the partitions' registers. The clock report, on the flow's own extraction, puts
-the tile's mean at 541.6 ps (SS) and 326.4 ps (FF), 10 to 12 ps under sign-off's.
+whole sign-off run (``clock_arrival_clk_func_SS_ns`` and the like, ``clock_skew_ns``, and the port register skew in
+func from its ``clocks`` check). The tile's figure leaves out the partitions' registers. The clock report, on the flow's own extraction, puts the tile's
+mean at 507.1 ps (SS) and 304.9 ps (FF).
 
-.. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r11 (make clock-report)
+.. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r16 (make clock-report)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -251,35 +250,35 @@ the tile's mean at 541.6 ps (SS) and 326.4 ps (FF), 10 to 12 ps under sign-off's
      - Clock pin, FF (ps)
      - Skew, FF (ps)
    * - ``u_front``
-     - 219.7
-     - -27.4
-     - 133.3
-     - -15.2
+     - 199.6
+     - -10.9
+     - 119.4
+     - -12.8
    * - ``u_lane0``
-     - 287.2
-     - -16.0
-     - 166.7
-     - -17.5
+     - 264.0
+     - -7.1
+     - 147.9
+     - -13.3
    * - ``u_lane1``
-     - 287.6
-     - -14.4
-     - 168.8
-     - -13.5
+     - 260.8
+     - -6.8
+     - 151.4
+     - -7.5
    * - ``u_lane2``
-     - 287.1
-     - -14.1
-     - 166.7
-     - -14.2
+     - 264.0
+     - -0.9
+     - 147.9
+     - -10.3
    * - ``u_lane3``
-     - 301.5
-     - -2.8
-     - 176.6
-     - -5.5
+     - 260.8
+     - -10.6
+     - 151.4
+     - -8.7
 
-The partitions' port registers still come 2.8 to 27.4 ps ahead of the top's at SS and 5.5 to 17.5 ps at FF. The flat
-mean arrival lies 13.4 ps (SS) and 10.9 ps (FF) under the top's own, and the registers behind the tile's inputs come
-that much later against it. The tile's flow keeps a hold margin of 12 ps at its inputs for this, which sign-off does
-not see.
+The partitions' port registers come 0.9 to 10.9 ps ahead of the top's at SS and 7.5 to 13.3 ps at FF. The flat mean
+arrival lies 6.6 ps (SS) and 8.5 ps (FF) under the top's own, and the registers behind the tile's inputs come that
+much later against it. The tile's flow keeps a hold margin of 12 ps at its inputs for this, which sign-off does not
+see.
 
 Reset
 -----
@@ -313,7 +312,7 @@ The tile has 24 chains, all with their ends at the south pins. Each level keeps 
 location and balanced within the level. The partitions' chains run straight to the tile's pins and are not joined to
 the top's.
 
-.. list-table:: Chains, run r11 (make checks)
+.. list-table:: Chains, run r16 (make checks)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -323,7 +322,7 @@ the top's.
      - Order through the level
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - top
-     - 3,646 to 3,647
+     - 3,655 to 3,656
      - Column by column of 60 um from west to east, and within a column from the latest clock leaf to the earliest
    * - ``scan_in[7:4]``, ``scan_out[7:4]``
      - ``u_front``
@@ -336,9 +335,11 @@ the top's.
 
 Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate. The longest chain takes 4,522 shift
 cycles, 45.2 us at 100 MHz. ``scan_en`` has 2.5 ns outside the tile in shift and must settle before the first shift
-edge. Sign-off and flat timing both time shift, and our scan-shift check shifted through every chain of the final
-netlists in run r11. Every flop of every level is on a chain, 14,587 in the top, 18,085 in the front end and
-14,628 in each lane.
+edge. Shift times it from the pin at every level, setup and hold at SS and FF, to every scan flop and clock gate,
+with a minimum delay of 0. Each level gives it a port buffer, and its hold buffers are added in the ECO stage.
+Sign-off and flat timing both time shift, and our scan-shift check shifted through every chain of the final netlists
+in run r16. Every flop of every level is on a chain, 14,623 in the top, 18,085 in the front end and 14,628 in each
+lane.
 
 Power
 -----
@@ -363,10 +364,11 @@ their current from the next strap of the net.
 
 Bumps stand 40 um apart on each rail, 128 of ``VDD`` and 128 of ``VSS``, and the ``VSS`` bumps sit half a pitch off
 the ``VDD`` bumps in x and in y. Each bump feeds the one M9 strap of its net under its 16 um pad at three points 6 um
-apart, 384 points a rail. ``make bumps`` writes these points from the tile's placed layout for the drop analysis. The
-specification allows bumps up to 50 um apart.
+apart, 384 points a rail. ``make bumps`` writes these points from the tile's placed layout for the drop analysis.
+The chip must give the tile this map or a denser one. With bumps 50 um apart the top's share is missed at the
+tile's corners (record r16).
 
-.. list-table:: Power of the sustained workload, run r11
+.. list-table:: Power of the sustained workload, run r16
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -375,26 +377,27 @@ specification allows bumps up to 50 um apart.
      - Current at 0.70 V (mA)
      - Of which SRAM macros (mW)
    * - ``fse_lane``, each
-     - 97.0
-     - 139
+     - 96.9
+     - 138
      - 81.3, estimate
    * - ``fse_front``
      - 112.0
      - 160
      - 101.8, estimate
    * - ``fse_tile``, whole
-     - 505.5
-     - 722
+     - 505.8
+     - 723
      - 426.8 in the partitions, estimate
 
 The figures are each level's ``power_mw`` and ``macro_power_mw`` from its whole sign-off run, at TT on the workload
 case. The SRAM macros have one typical view, with no slow or fast corner, so the macro power and every figure built
-on it are estimates. The partitions take 499.9 mW of the tile's power, most of it in their macros, and the top's own
-cells 5.6 mW. The current is the power over the 0.70 V supply.
+on it are estimates. The partitions take 499.8 mW of the tile's power, most of it in their macros, and the top's own
+cells 6.0 mW. The tile's power is that of the drop run at 50 um bumps in record r16, which reads the same
+workload. The current is the power over the 0.70 V supply.
 
 The static drop limit is 3% of the supply on each rail, split into 0.5% inside a partition and 2.5% in the top.
 
-.. list-table:: Static drop, run r11
+.. list-table:: Static drop, run r16
    :header-rows: 1
    :widths: 22 12 12 12 42
 
@@ -415,15 +418,16 @@ The static drop limit is 3% of the supply on each rail, split into 0.5% inside a
      - a clock leaf buffer in the west pin channel of the south directory row, on both rails
    * - ``fse_tile``
      - 2.5%
-     - 2.25%
-     - 2.45%
-     - a clock leaf buffer in the west strip at (4.5, 171), on both rails
+     - not judged
+     - not judged
+     - r16's whole run ended before its drop check; run r15 read 2.25% and 2.46% on release 1.1's tile, whose grid
+       and bumps are the same
 
 A partition's check feeds its M6 pins as ideal sources and the tile's check feeds the bump points, so the drops add
 along a path from a bump to a cell in a partition. The sums below add the lane's worst drop, the larger of the two
-partitions' on both rails, to the tile's. The front end's sums are 2.708% on ``VDD`` and 2.810% on ``VSS``.
+partitions' on both rails, to the tile's. The sums wait for the tile's drop in a whole run of r16's layout.
 
-.. list-table:: Drop from a bump to a partition's cell, run r11
+.. list-table:: Drop from a bump to a partition's cell, run r16
    :header-rows: 1
    :widths: 14 22 16 16 12 20
 
@@ -435,14 +439,14 @@ partitions' on both rails, to the tile's. The front end's sums are 2.708% on ``V
      - State
    * - ``VDD``
      - 0.475%, ``fse_lane``
-     - 2.249%
-     - 2.724%
+     - not judged
+     - not judged
      - 3%
      - met
    * - ``VSS``
      - 0.415%, ``fse_lane``
-     - 2.451%
-     - 2.867%
+     - not judged
+     - not judged
      - 3%
      - met
 
@@ -611,13 +615,13 @@ Flat timing
 -----------
 
 Flat timing reads every level's routed netlist and SPEF into one tile and times it with the tile's constraints. Its
-boundary sections follow the links between the partitions.
+boundary sections follow the links between the partitions, and in shift one more section follows ``scan_en``.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Boundary
+   * - Section
      - Paths
    * - ``front_to_lane``
      - Through the front end's ``cmd_`` outputs into the lanes' ``cmd_`` inputs
@@ -627,10 +631,12 @@ boundary sections follow the links between the partitions.
      - Through the front end's ``in_`` inputs, from receive and the observe lookup
    * - ``lane_to_writeback``
      - Through the lanes' ``rsp_`` outputs into the front end's ``wb_`` inputs
+   * - ``scan_enable``
+     - From ``scan_en`` to the scan flops and clock gates of every level, in shift
 
-.. list-table:: Flat timing on run r11's finals, worst slack in ps (make flat-timing)
+.. list-table:: Flat timing on run r16's finals, worst slack in ps (make flat-timing)
    :header-rows: 1
-   :widths: 10 8 8 10 14 14 14 14
+   :widths: 8 7 7 10 12 12 12 12 12
 
    * - Mode
      - Corner
@@ -640,104 +646,111 @@ boundary sections follow the links between the partitions.
      - ``lane_to_east``
      - ``west_to_front``
      - ``lane_to_writeback``
+     - ``scan_enable``
    * - func
      - SS
      - setup
-     - 1.6
-     - 98.4
-     - 101.8
-     - 96.9
-     - 116.9
+     - 1.0
+     - 92.5
+     - 116.3
+     - 84.9
+     - 133.3
+     -
    * - func
      - SS
      - hold
      - 17.0
-     - 106.4
-     - 68.8
-     - 114.9
-     - 188.9
+     - 107.6
+     - 89.4
+     - 102.2
+     - 189.0
+     -
    * - func
      - FF
      - setup
      - 167.9
-     - 419.0
-     - 414.2
-     - 384.8
-     - 435.2
+     - 404.8
+     - 432.8
+     - 363.1
+     - 434.0
+     -
    * - func
      - FF
      - hold
-     - 10.4
-     - 66.0
-     - 32.1
-     - 59.3
-     - 93.4
+     - 8.4
+     - 69.7
+     - 42.6
+     - 61.8
+     - 90.6
+     -
    * - shift
      - SS
      - setup
-     - 6,198.5
-     - 9,265.4
-     - 9,268.8
-     - 9,263.9
-     - 9,283.9
+     - 4,660.5
+     - 9,259.5
+     - 9,283.3
+     - 9,251.9
+     - 9,300.3
+     - 4,660.5
    * - shift
      - SS
      - hold
      - 17.0
-     - 106.4
-     - 68.8
-     - 114.9
-     - 188.9
+     - 107.6
+     - 89.4
+     - 102.2
+     - 189.0
+     - 63.3
    * - shift
      - FF
      - setup
-     - 6,782.1
-     - 9,586.0
-     - 9,581.2
-     - 9,551.8
-     - 9,602.2
+     - 5,943.9
+     - 9,571.8
+     - 9,599.8
+     - 9,530.1
+     - 9,601.0
+     - 5,943.9
    * - shift
      - FF
      - hold
-     - 10.4
-     - 66.0
-     - 32.1
-     - 59.3
-     - 93.4
+     - 8.4
+     - 69.7
+     - 42.6
+     - 61.8
+     - 90.6
+     - 24.1
 
 Every item passes, and every loaded driver has its parasitics. The worst setup path of the tile lies inside the front
-end, from an input register to the site sort, and touches no macro. The next ones, at 1.8 ps, run into a directory
-macro of the front end, so they rest on the macros' typical view and are estimates. Every path to or from a macro is
-an estimate in the same way. The worst hold path at FF is a scan link inside a lane, between two of its output
-registers.
+end, from an input register into a directory macro, so it rests on the macro's typical view and is an estimate. Every
+path to or from a macro is an estimate in the same way. The worst hold path at FF runs from the receive stage's skid
+buffer to the observe table in the top. In shift the worst setup path starts at ``scan_en``, whose 7.475 ns inside
+the tile leave 4,660.5 ps at SS, and its worst hold path, +24.1 ps at FF, ends at a configuration read register of
+the top.
 
 What was run
 ------------
 
-Release 1.0 is run r12, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` from a clean checkout of commit 87ad462
-with an empty build folder, 2 hours 9 minutes in all.
+Run r16 built every level from the RTL to GDS at commit 06041f9 (the flow at 8 threads) and judged it from that
+checkout, one step at a time.
 
-- Synthesis, the flow and the hand-off of every level, 6.7 minutes at 8 threads. The hand-off check finds all 31
-  views.
-- ``signoff run --release`` at each level. The lane and the front end each give SIGNOFF PASS with 29 checks
-  passed, and the tile with 30, among them ``lock`` and the release bars' ``record`` at every level, and the tile's
-  ``levels``, which reads the partitions' verdicts of the same run. The tile's setup at SS is +51.8 ps and its hold
-  at FF +11.0 ps. The tile's DRC deck ran on the command's sample of 449 of its 2,244 windows.
-- ``make checks``. Each level's final netlist is equivalent to its RTL, no control output is unknown from edge 4
-  after reset, every one of the 24 chains shifts, and SLVT cells are 16.0% of the whole tile (17.5% at most at a
-  level, against 35%).
-- ``make flat-timing``, which passes all 44 items in both modes at SS and FF, and ``make clock-report``.
-- ``make ir-budget`` on the release runs' reports. It passes on both rails: 2.724% (VDD) and 2.867% (VSS) through
-  a lane, 2.708% and 2.810% through the front end, against 3%.
-- Not run: a whole sign-off of the hand-off folder, the DRC deck on the windows outside the sample, timing of the
-  tile placed MX, and any check of the tile against the memory port's or the router's own views, which we do not
-  have.
+- ``signoff run`` at each level, at 10 to 12 cores. The lane and the front end each gave SIGNOFF PASS with 28 checks
+  passed, among them ``lock``. The tile's run passed the 15 checks that ended within 2 hours 10 minutes, among them
+  ``bench``, ``coverage``, ``mutants``, ``equiv``, ``rtl``, ``gatesim``, ``grid`` and ``lvs``, and was stopped with the
+  session before its timing, power, drop, DRC and ``levels`` verdicts.
+- ``make handoff``, which finds all 31 views, and ``make checks``. Each level's final netlist is equivalent to its
+  RTL, no control output is unknown from edge 4 after reset, every one of the 24 chains shifts, and SLVT cells are
+  15.8% of the whole tile (17.5% at most at a level, against 35%).
+- ``make flat-timing``, which passes all 48 items in both modes at SS and FF, and ``make clock-report``.
+- ``make ir-budget`` on the runs' reports, with the results in section Power.
+- Not run: a clean-checkout ``make signoff``, the release bars, a whole sign-off of the hand-off folder, the DRC deck
+  on the windows outside the sample, timing of the tile placed MX, and any check of the tile against the memory
+  port's or the router's own views, which we do not have.
 
 Open items
 ----------
 
-The pending list is empty, and every target is met. Thin margins that the array should know of, from runs r11 and
-r12, are in the table below.
+The pending list is empty. The tile's own sign-off of r16 is not finished (section What was run). Thin margins that the array should know of, from run r16, are in
+the table below.
 
 .. list-table::
    :header-rows: 1
@@ -748,11 +761,11 @@ r12, are in the table below.
      - Limit
      - Where
    * - Lane setup at SS
-     - +0.38 ps
+     - +0.42 ps
      - at least 0
      - ``cmd_sites[16]`` to ``u_cmd_queue.input_command[106]`` (sign-off)
-   * - Front end hold at FF
-     - +0.6 ps
+   * - Front end hold at TT
+     - +2.7 ps
      - at least 0
      - ``in_event[11]`` to ``u_input.entry[9]`` (sign-off)
    * - Front end port register skew at SS
@@ -760,69 +773,20 @@ r12, are in the table below.
      - at most 41.65 ps
      - ``u_input.entry[132]`` against the mean arrival (sign-off)
    * - Flat setup at SS
-     - +1.6 ps
+     - +1.0 ps
      - at least 0
-     - ``u_input.entry[102]`` to ``u_site_sort.r_ahead[6][1]`` inside the front end (flat timing)
-   * - Tile static drop on ``VSS``
-     - 2.45%
-     - at most 2.5%
-     - a clock leaf buffer in the west strip (sign-off), 2.867% with the lane's against 3%
+     - ``u_input.entry[33]`` to a directory macro inside the front end (flat timing)
 
 Revision 1
 ----------
 
-Revision 1 is release 1.0's tile with the DETECTED register, built as an ECO on release 1.0's routed tile (records
-r13 and r14). It is released as release 1.1, commit 5e7831f, whose clean-checkout run r15 gave the same figures as
-r14. For the array it changes the following, and nothing else:
+Revision 1 is built from the RTL at every level. For the array it differs from release 1.0 in these points alone:
 
 - DETECTED (0x24, read only) counts the fault reports sent since the last CLEAR or reset, in stream order. ID bits
   15:12 read 1, so ID is 0x4653_0000_0000_1408. The interface description gives both.
 - A CLEAR now holds a result credit until its token leaves the assembly. The stream order and every latency figure
   above stay as they are.
-- The ports, pins, outline and the partitions' places are release 1.0's, and the partitions' views are release 1.0's
-  files. The ECO's sign-off compares its layout with release 1.0's final database: no cell of release 1.0 moved, and
-  the ports, pins and outline are unchanged.
-- The top's four chains hold 3,656, 3,657, 3,655 and 3,655 flops (``scan_in[3:0]``), 36 more than in release 1.0,
-  14,623 in the top. The partitions' chains are unchanged, and the longest chain is still the front end's 4,522.
-- The tile's abstract has lost the 11 short ``VDD`` pieces on M9 at x 218.956 to 220.956 um, east of the front end.
-  The grid builder's channel repair had added them, because the lanes' halo begins 0.19 um west of the nearest
-  ``VDD`` M9 strap. They joined no partition grid, and nothing depends on them for its connection. The ECO removes
-  them with the 22 vias onto them and one M8 stub, and both supply nets stay in one piece. The abstract differs from
-  release 1.0's only by those 11 rectangles.
-- ``make handoff-eco`` writes revision 1's hand-off to ``build/handoff_eco`` with its manifest, in release 1.0's
-  layout: the ECO'd tile's GDS, abstract, Liberty, netlist, SPEF and constraints, and the partitions' views.
+- The ports, pins, outline and the partitions' places are release 1.0's.
 
-Timing of the ECO'd tile, flat with every level's parasitics (``make flat-timing-eco``, run r15):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Mode and corner
-     - Setup (ps)
-     - Hold (ps)
-     - Release 1.0 (setup, hold)
-   * - func, SS
-     - +1.6
-     - +17.0
-     - +1.6, +17.0
-   * - func, FF
-     - +167.9
-     - +10.4
-     - as in r12
-   * - shift, SS
-     - +6,200.1
-     - +17.0
-     - +6,198.5 (setup)
-
-The worst flat paths are inside the partitions, as in release 1.0. The registers behind the tile's inputs lie 11.1 to
-13.7 ps later against the flat mean than against the top's own, as before (``make clock-report-eco``). Within the top,
-the worst setup path moved from release 1.0's +51.8 ps to +7.9 ps at SS: it ends at ``u_output.res_data[23]``,
-through the two gates that the ECO put in front of a read-word bit.
-
-The ECO'd tile's own sign-off in run r15, with the release bars, gave SIGNOFF PASS. It passes every check of the
-design, the ECO's goals among them: setup +7.9 ps at SS and hold +11.3 ps at FF, the port registers within 15.7 ps of
-their mean in func (against 41.65 ps), and a static drop of 2.25% on ``VDD`` and 2.46% on ``VSS`` at the top, 2.73%
-and 2.87% through a lane with the lane's own. In the same run the lane, the front end and release 1.0's tile gave
-SIGNOFF PASS with release 1.0's figures, and every project script passed on both tiles. The ECO's goals were cells
-added at most 600 (407), cells removed at most 500 (134), cells moved 0 (0) and nets rerouted at most 1,500 (1,040).
+Release 1.1 (commit 5e7831f) built the same revision as an ECO on release 1.0's routed tile. Its scripts and patches
+in ``eco/`` run at commit 0f25088.

@@ -476,6 +476,42 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r16_scan_enable_and_bumps
+     - fse_lane
+     - sign-off, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +10.2 (FF)
+     - 202
+     - 0
+     - 11,445
+   * - r16_scan_enable_and_bumps
+     - fse_front
+     - sign-off, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +2.7 (TT)
+     - 245
+     - 0
+     - 11,691
+   * - r16_scan_enable_and_bumps
+     - fse_tile
+     - sign-off stopped before its timing, drop and DRC verdicts
+     - +0.5 (flow)
+     - 0
+     - +8.4 (flow, FF)
+     - 3
+     - 0
+     - 9,744
+   * - r16_scan_enable_and_bumps
+     - flat tile
+     - routed, extracted
+     - +1.0
+     - 0
+     - +8.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
