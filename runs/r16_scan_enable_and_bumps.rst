@@ -152,6 +152,7 @@ none failed: ``lock``, ``size``, ``structure``, ``design``, ``equiv``, ``bench``
 DRC, ``levels`` and ``goals`` verdicts are missing, so the tile is not signed off in this run. Its one surviving
 mutant is the packer compare that record r13 shows unreachable. The reports that its timing step had written by then
 give +5.3 ps of setup at SS and +8.5 ps of hold at FF in func, before the step's own checks.
+By 02:46 UTC, before the stop, it had also passed ``power``, ``electrical``, ``slack`` (36 of 36 items, both modes, SS, TT and FF), ``corners``, ``drc`` and one more, 21 checks in all with none failed; ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels`` and ``goals`` had not ended.
 
 .. list-table::
    :header-rows: 1

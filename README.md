@@ -15,7 +15,8 @@ as an ECO on release 1.0's routed tile. Shift now times `scan_en` from its pin a
 the tile bumps at most 40 um apart on each rail (specification, section Power and IR drop). The lane and the front
 end each gave SIGNOFF PASS in a whole sign-off run, and the project's checks, flat timing in both modes and the clock
 report passed on the same layout (run r16). The tile's whole run was stopped with the session after 2 hours 10
-minutes, before its timing, power, drop and DRC verdicts: every check that had ended by then passed. Until the tile
+minutes, before its verdict: 21 checks had passed by then, `slack`, `electrical`, `drc` and `power` among them,
+and none had failed, while `ir`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` had not ended. Until the tile
 passes a whole run, release 1.1 (commit 5e7831f) is the last signed-off release. The pending list is empty. The
 table gives each target with its figure and the run that made it.
 
@@ -41,7 +42,7 @@ table gives each target with its figure and the run that made it.
 | Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl`, `make checks`, r16 | met |
 | Full scan | every flop on a chain | 14,623 flops in the top, 18,085 in the front end, 14,628 in each lane; all 24 chains shift | `make checks`, r16 | met |
 | DRC and LVS | clean | partitions clean on the deck's sampled windows, tile not judged (run unfinished); LVS passes at every level | sign-off `drc`, `lvs`, r16 | open at the top |
-| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 28 checks; the tile's run stopped before its verdict, with 15 checks passed and none failed | `signoff run` at each level, r16 | open |
+| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 28 checks; the tile's run stopped before its verdict, with 21 checks passed and none failed | `signoff run` at each level, r16 | open |
 
 The figures come from run r16 on commit 06041f9, and `runs/signoff.csv` holds the partitions' sign-off figures.
 [runs/](runs/index.rst) has the records. The SRAM macros have a typical view only, so every figure on a path to or
