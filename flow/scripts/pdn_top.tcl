@@ -17,6 +17,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 5.0
+
+# West strip VSS strap
+# Level with the front end, the west strip's M9 pair reaches a bump only through about 95 um of M9
+# to the north and south bands. A second VSS strap stands between that pair and the front end, so
+# that the front end's VSS straps can be carried over to it without crossing a VDD strap.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 20.0 -offset 14.5 -number_of_straps 1 -nets VSS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -48,4 +54,121 @@ foreach cell {fse_lane fse_front} {
   add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid $cell -layers {M7 M8}
   add_pdn_connect -grid $cell -layers {M8 M9} -cut_pitch 0.114
+}
+
+# WEST STRIP BRIDGE
+# The core's M8 is cut away over the front end's grid, so the front end's VSS straps, which reach
+# the bump columns over the front end, are carried west to the strip's VSS strap nearest the front
+# end, each with a via onto it. No other shape lies in their way. Where a VSS via of a stack or a
+# core stub already stands on the bridge or within a cut spacing of its via, the bridge shares that
+# via, because two cut arrays side by side break the V8 cut spacing. A core stub that ends less than
+# the wide M8 spacing from a bridge is joined to it by a patch on the strap, because the router
+# checks that spacing on one net too.
+proc bridge_west_strip {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set front [$block findInst u_front]
+  if {$front eq "NULL"} {
+    error "u_front not found"
+  }
+  set edge [[$front getBBox] xMin]
+  set bottom [[$front getBBox] yMin]
+  set top [[$front getBBox] yMax]
+  set net [$block findNet VSS]
+  set straps {}
+  set column {}
+  set stubs {}
+  set cuts {}
+  set samples {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+          if {[$box xMin] >= $edge} {
+            lappend samples $box
+          } else {
+            lappend cuts $box
+          }
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M8" && [$box xMin] >= $edge && [$box xMin] <= $edge + 2 * $micron &&
+          [$box yMin] > $bottom && [$box yMax] < $top} {
+        lappend straps [list $swire $box]
+      } elseif {$layer eq "M8" && [$box xMax] <= $edge} {
+        lappend stubs $box
+      } elseif {$layer eq "M9" && [$box xMax] <= $edge} {
+        if {$column eq {} || [$box xMax] > [lindex $column 1]} {
+          set column [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  if {[llength $straps] == 0 || $column eq {}} {
+    error "west strip bridge: no front end straps or no strip strap on VSS"
+  }
+  lassign $column x0 x1
+
+  # Via of a front end strap and a core M9 strap
+  set strap_height [expr {[[lindex $straps 0 1] yMax] - [[lindex $straps 0 1] yMin]}]
+  set sample NULL
+  foreach box $samples {
+    if {[$box yMax] - [$box yMin] == $strap_height && [$box xMax] - [$box xMin] == $x1 - $x0} {
+      set sample $box
+      break
+    }
+  }
+  if {$sample eq "NULL"} {
+    error "west strip bridge: no M8 to M9 via of [expr {$x1 - $x0}] by $strap_height on VSS"
+  }
+  set via [$sample getBlockVia]
+  set origin [$sample getViaXY]
+  set dx [expr {([$sample xMin] + [$sample xMax]) / 2 - [lindex $origin 0]}]
+  set dy [expr {([$sample yMin] + [$sample yMax]) / 2 - [lindex $origin 1]}]
+
+  # Bridges
+  set clearance [expr {round(0.5 * $micron)}]
+  set wide_spacing [expr {round(1.5 * $micron)}]
+  set patches 0
+  set added 0
+  set shared 0
+  foreach strap $straps {
+    lassign $strap swire box
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set layer [$box getTechLayer]
+    odb::dbSBox_create $swire $layer $x0 $y0 [expr {[$box xMin] + $strap_height}] $y1 STRIPE
+    foreach stub $stubs {
+      if {[$stub xMax] <= $x0 || [$stub xMin] >= $x1} {
+        continue
+      }
+      if {[$stub yMin] > $y1 && [$stub yMin] - $y1 < $wide_spacing} {
+        odb::dbSBox_create $swire $layer $x0 $y1 $x1 [$stub yMin] STRIPE
+        incr patches
+      } elseif {[$stub yMax] < $y0 && $y0 - [$stub yMax] < $wide_spacing} {
+        odb::dbSBox_create $swire $layer $x0 [$stub yMax] $x1 $y0 STRIPE
+        incr patches
+      }
+    }
+    set near {}
+    foreach cut $cuts {
+      if {[$cut xMax] > $x0 && [$cut xMin] < $x1 && [$cut yMax] + $clearance > $y0 && [$cut yMin] - $clearance < $y1} {
+        lappend near $cut
+      }
+    }
+    if {[llength $near] == 0} {
+      odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2 - $dx}] [expr {($y0 + $y1) / 2 - $dy}] STRIPE
+      incr added
+      continue
+    }
+    foreach cut $near {
+      if {[$cut yMin] > $y1 || [$cut yMax] < $y0} {
+        odb::dbSBox_create $swire $layer $x0 [expr {min($y0, [$cut yMin])}] $x1 [expr {max($y1, [$cut yMax])}] STRIPE
+      }
+    }
+    incr shared
+  }
+  puts "west strip bridge: [llength $straps] VSS straps carried to x = [expr {$x0 / double($micron)}] um, $added vias added, $shared sharing a via, $patches stubs joined"
 }

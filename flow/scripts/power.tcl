@@ -45,6 +45,9 @@ foreach inst [$block getInsts] {
 # GRID
 source flow/scripts/$pdn_script
 pdngen
+if {[info procs bridge_west_strip] ne ""} {
+  bridge_west_strip
+}
 
 # VIAS AT MACRO PINS
 # Where an M5 strap crosses a macro's supply bars right at its pin edge, the M4 pads of its vias end
