@@ -56,15 +56,17 @@ foreach cell {fse_lane fse_front} {
   add_pdn_connect -grid $cell -layers {M8 M9} -cut_pitch 0.114
 }
 
-# WEST STRIP BRIDGE
-# The core's M8 is cut away over the front end's grid, so the front end's VSS straps, which reach
-# the bump columns over the front end, are carried west to the strip's VSS strap nearest the front
-# end, each with a via onto it. No other shape lies in their way. Where a VSS via of a stack or a
-# core stub already stands on the bridge or within a cut spacing of its via, the bridge shares that
-# via, because two cut arrays side by side break the V8 cut spacing. A core stub that ends less than
-# the wide M8 spacing from a bridge is joined to it by a patch on the strap, because the router
+# WEST STRIP BRIDGES
+# The core's M8 is cut away over the front end's grid, so the front end's M8 straps, which reach the
+# bump columns over the front end, are carried west to the strip's M9 strap of their net nearest the
+# front end, each with a via onto it. The VSS straps go first and cross nothing. A VDD strap crosses
+# the strip's VSS strap, so it is carried only where no VSS wire stands within the M8 spacing, and
+# a VSS stack in its way gives way to it. Where a via of a stack or a core stub of the same net
+# already stands on a bridge or within a cut spacing of its via, the bridge shares that via, because
+# two cut arrays side by side break the V8 cut spacing. A core stub of the same net that ends less
+# than the wide M8 spacing from a bridge is joined to it by a patch on the strap, because the router
 # checks that spacing on one net too.
-proc bridge_west_strip {} {
+proc bridge_west_strip {net_name other_name} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set front [$block findInst u_front]
@@ -74,7 +76,7 @@ proc bridge_west_strip {} {
   set edge [[$front getBBox] xMin]
   set bottom [[$front getBBox] yMin]
   set top [[$front getBBox] yMax]
-  set net [$block findNet VSS]
+  set net [$block findNet $net_name]
   set straps {}
   set column {}
   set stubs {}
@@ -107,9 +109,28 @@ proc bridge_west_strip {} {
     }
   }
   if {[llength $straps] == 0 || $column eq {}} {
-    error "west strip bridge: no front end straps or no strip strap on VSS"
+    error "west strip bridge: no front end straps or no strip strap on $net_name"
   }
   lassign $column x0 x1
+
+  # Other net's shapes west of the front end
+  set other_wires {}
+  set other_vias {}
+  foreach swire [[$block findNet $other_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $x0 || [$box xMin] >= $edge + 2 * $micron} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] in {M6 M7 M8}} {
+          lappend other_vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        lappend other_wires $box
+      }
+    }
+  }
 
   # Via of a front end strap and a core M9 strap
   set strap_height [expr {[[lindex $straps 0 1] yMax] - [[lindex $straps 0 1] yMin]}]
@@ -121,7 +142,7 @@ proc bridge_west_strip {} {
     }
   }
   if {$sample eq "NULL"} {
-    error "west strip bridge: no M8 to M9 via of [expr {$x1 - $x0}] by $strap_height on VSS"
+    error "west strip bridge: no M8 to M9 via of [expr {$x1 - $x0}] by $strap_height on $net_name"
   }
   set via [$sample getBlockVia]
   set origin [$sample getViaXY]
@@ -129,8 +150,11 @@ proc bridge_west_strip {} {
   set dy [expr {([$sample yMin] + [$sample yMax]) / 2 - [lindex $origin 1]}]
 
   # Bridges
+  set spacing [expr {round(1.0 * $micron)}]
   set clearance [expr {round(0.5 * $micron)}]
   set wide_spacing [expr {round(1.5 * $micron)}]
+  set carried 0
+  set removed 0
   set patches 0
   set added 0
   set shared 0
@@ -138,8 +162,50 @@ proc bridge_west_strip {} {
     lassign $strap swire box
     set y0 [$box yMin]
     set y1 [$box yMax]
+    set x2 [expr {[$box xMin] + $strap_height}]
+    set blocked 0
+    foreach wire $other_wires {
+      if {[$wire xMax] > $x0 && [$wire xMin] < $x2 && [$wire yMax] > $y0 - $spacing && [$wire yMin] < $y1 + $spacing} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+
+    # Other net's stacks in the way
+    set in_way {}
+    foreach cut $other_vias {
+      if {[[[$cut getBlockVia] getBottomLayer] getName] ne "M6" && [$cut xMax] > $x0 && [$cut xMin] < $x2 &&
+          [$cut yMax] > $y0 - $spacing && [$cut yMin] < $y1 + $spacing} {
+        lappend in_way $cut
+      }
+    }
+    foreach cut $in_way {
+      if {[lsearch -exact $other_vias $cut] < 0} {
+        continue
+      }
+      set centre [expr {([$cut yMin] + [$cut yMax]) / 2}]
+      set left [$cut xMin]
+      set right [$cut xMax]
+      set kept {}
+      foreach other $other_vias {
+        set other_centre [expr {([$other yMin] + [$other yMax]) / 2}]
+        if {[$other xMin] >= $left - $clearance && [$other xMax] <= $right + $clearance &&
+            abs($other_centre - $centre) < $clearance} {
+          odb::dbSBox_destroy $other
+          incr removed
+        } else {
+          lappend kept $other
+        }
+      }
+      set other_vias $kept
+    }
+
     set layer [$box getTechLayer]
-    odb::dbSBox_create $swire $layer $x0 $y0 [expr {[$box xMin] + $strap_height}] $y1 STRIPE
+    odb::dbSBox_create $swire $layer $x0 $y0 $x2 $y1 STRIPE
+    incr carried
     foreach stub $stubs {
       if {[$stub xMax] <= $x0 || [$stub xMin] >= $x1} {
         continue
@@ -170,5 +236,6 @@ proc bridge_west_strip {} {
     }
     incr shared
   }
-  puts "west strip bridge: [llength $straps] VSS straps carried to x = [expr {$x0 / double($micron)}] um, $added vias added, $shared sharing a via, $patches stubs joined"
+  puts "west strip bridge: $carried of [llength $straps] $net_name straps carried to x = [expr {$x0 / double($micron)}] um,\
+    $added vias added, $shared sharing a via, $patches stubs joined, $removed $other_name stack vias removed"
 }

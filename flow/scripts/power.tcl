@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
 source flow/scripts/$pdn_script
 pdngen
 if {[info procs bridge_west_strip] ne ""} {
-  bridge_west_strip
+  bridge_west_strip VSS VDD
+  bridge_west_strip VDD VSS
 }
 
 # VIAS AT MACRO PINS
