@@ -48,6 +48,9 @@ set partition_buffer BUFx4f_ASAP7_75t_L   ;# the chain that delays a partition's
 set port_hold_margin {scan_in* 12 ev_* 12 res_ready 12 rst_n 12}
 
 # ROUTING
+# Sign-off read 321.7 ps of slew at 24 scan-enable pins of the receive registers against the 320 ps
+# limit in run r18, where the flow's own check found none.
+set slew_margin 10
 set routing_adjustments {M2-M7 0.25}
 set route_time_limit 1500             ;# s of detailed routing, within the half hour of a command
 set eco_rounds 3
