@@ -530,6 +530,51 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r18_west_strip_bridges (60171fe)
+     - fse_tile
+     - routed; sign-off levels, power and ir alone, ir fails on VDD (2.65%, VSS 1.78%)
+     - +3.2 (flow)
+     - 0
+     - +11.6 (flow, FF)
+     - 2
+     - 0
+     - 9,794
+   * - r18_west_strip_bridges (3b4c4e2)
+     - fse_tile
+     - routed; whole sign-off, 28 checks pass, electrical fails (slew 0.3217 ns at 24 pins)
+     - +3.5
+     - 0
+     - +10.4 (FF)
+     - 6
+     - 0
+     - 9,637
+   * - r18_west_strip_bridges (3b4c4e2)
+     - flat tile
+     - routed, extracted
+     - +0.8
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
+   * - r19_tile_slew_margin
+     - fse_tile
+     - routed; sign-off electrical, slack, levels, power and ir alone, all pass (drop 1.73%, 1.65%)
+     - +4.9
+     - 0
+     - +11.2 (FF)
+     - 3
+     - 0
+     - 9,488
+   * - r19_tile_slew_margin
+     - flat tile
+     - routed, extracted
+     - +0.1
+     - 0
+     - +10.4 (FF)
+     -
+     -
+     -
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.
