@@ -160,10 +160,11 @@ Budgets
      - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 40 um apart on each rail, each as
        points on the M9 straps under its pad. At 50 um the top reads 6.64% on VSS (record r16).
      - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
-     - Run r16: the lane drops 0.47% and the front end 0.46% (limit 0.5%). The tile drops 2.43% on VDD and 2.82%
-       on VSS with bumps 40 um apart, so VSS misses 2.5%, and the sum through a lane is 3.24% against 3%, in the
-       west strip level with the front end. A bridge from the strip to the front end's M8 straps read 2.24% and
-       3.03% (record r17_west_strip_bridge) and was taken out. Open, and listed in the pending list
+     - Run r19: the lane drops 0.47% and the front end 0.46% (limit 0.5%, run r16). The tile drops 1.73% on VDD and
+       1.65% on VSS with bumps 40 um apart (limit 2.5%), and the sums through a partition are at most 2.20% (limit
+       3%). Run r16 read 2.82% on VSS in the west strip, before the top's grid carried the front end's M8 straps over
+       the strip (record r18_west_strip_bridges). Met in a drop run of its own. The tile's whole sign-off of this
+       layout has not run
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.
@@ -424,5 +425,5 @@ observe gate with 1,059 detections over three lanes, lanes that run ahead of a C
      - Top and Reset sections updated, and the integration note has a section Revision 1
 
 Revision 1 is now built by the flow from the RTL (run r16). R2, R3, R6, R7 and R8 concern release 1.1's ECO and hold
-for that release. In run r16 every level's netlist is proved equal to its RTL, every chain shifts, and the top's four
-chains hold 3,655 to 3,656 flops.
+for that release. In runs r16 and r18 every level's netlist is proved equal to its RTL, every chain shifts, and the top's
+four chains hold 3,655 to 3,656 flops.

@@ -6,13 +6,15 @@ to know about one tile: its place and outline, its ports and budgets, clock, res
 budgets, the scripts that shape the layout, and the views we hand off. The function and the formats are in the
 interface description, and every limit is in the specification.
 
-Figures that depend on the layout name the run that made them. Run r16 is the layout of release 1.2, which builds
-revision 1 from the RTL and times ``scan_en`` in shift. The lane and the front end gave SIGNOFF PASS. The tile's
-whole run passed 28 checks and failed its drop on ``VSS``, so release 1.1 stays the signed-off release. The
-partitions' outlines and places have not changed since run r09, so the figures of earlier runs for them still hold.
-The tile is 0.108 um wider than in r09, because its east strip is sized from the measured area of its east units,
-which grew with revision 1. Release 1.0 (commit
-87ad462, run r12) and release 1.1 (commit 5e7831f, run r15) are the earlier releases.
+Figures that depend on the layout name the run that made them. Run r19 is the layout of release 1.2, which builds
+revision 1 from the RTL and times ``scan_en`` in shift. Its partitions are those of run r16, where the lane and the
+front end gave SIGNOFF PASS. Its tile differs from r16's in the top's grid over the west strip (section Power) and
+in a slew margin at global route. The tile's whole sign-off run of r18, on the same grid without the slew margin, passed every check but
+``electrical``. Run r19 passes ``electrical``, ``slack`` and the drop check, each run alone, and has had no whole
+run, so release 1.1 stays the signed-off release. The partitions' outlines and places have not changed since run r09, so the figures of earlier
+runs for them still hold. The tile is 0.108 um wider than in r09, because its east strip is sized from the measured
+area of its east units, which grew with revision 1. Release 1.0 (commit 87ad462, run r12) and release 1.1 (commit
+5e7831f, run r15) are the earlier releases.
 
 Placement in the array
 ----------------------
@@ -98,7 +100,7 @@ The tile is 1.95:1 along west-east. The spine between the lane rows runs from y 
      - over the die
      - M9
      - Straps north to south, 2.0 um wide, one of each net every 20 um. The abstract has 33 full-height shapes of
-       each net and 11 short ``VDD`` pieces at x 219 to 221, in the channel east of the front end. The grid
+       ``VDD``, 34 of ``VSS`` and 11 short ``VDD`` pieces at x 219 to 221, in the channel east of the front end. The grid
        builder adds these pieces only together with the partitions' grids, and they need no connection from the
        array
 
@@ -207,7 +209,7 @@ buffers until the partition's port registers, at the insertion measured on the r
 registers on its pins at SS and FF. Sign-off holds the port registers of each level within 5% of the period of
 their mean. ``make clock-report`` measures each level alone and the flat skew.
 
-.. list-table:: Clock figures, run r16
+.. list-table:: Clock figures, runs r16 (partitions) and r18 (tile, layout of 3b4c4e2)
    :header-rows: 1
    :widths: 18 16 16 16 14 20
 
@@ -218,11 +220,11 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
      - Skew (ps)
      - Port register skew (ps)
    * - ``fse_tile``
-     - 520.0
-     - 389.1
-     - 315.0
-     - 43.1
-     - 17.0
+     - 579.1
+     - 436.8
+     - 355.4
+     - 46.2
+     - 11.1
    * - ``fse_front``
      - 310.6
      - 228.2
@@ -239,9 +241,9 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
 Insertion is the mean arrival at the level's own registers, from the level's ``clk`` pin, in func, from the level's
 whole sign-off run (``clock_arrival_clk_func_SS_ns`` and the like, ``clock_skew_ns``, and the port register skew in
 func from its ``clocks`` check). The tile's figure leaves out the partitions' registers. The clock report, on the flow's own extraction, puts the tile's
-mean at 507.1 ps (SS) and 304.9 ps (FF).
+mean at 572.4 ps (SS) and 349.0 ps (FF) in run r19.
 
-.. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r16 (make clock-report)
+.. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r19 (make clock-report)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -251,35 +253,35 @@ mean at 507.1 ps (SS) and 304.9 ps (FF).
      - Clock pin, FF (ps)
      - Skew, FF (ps)
    * - ``u_front``
-     - 199.6
-     - -10.9
-     - 119.4
-     - -12.8
+     - 271.5
+     - +0.3
+     - 152.6
+     - -15.0
    * - ``u_lane0``
-     - 264.0
-     - -7.1
-     - 147.9
-     - -13.3
+     - 336.0
+     - +0.8
+     - 186.7
+     - -20.6
    * - ``u_lane1``
-     - 260.8
-     - -6.8
-     - 151.4
-     - -7.5
+     - 333.5
+     - -0.1
+     - 198.4
+     - -6.7
    * - ``u_lane2``
-     - 264.0
-     - -0.9
-     - 147.9
-     - -10.3
+     - 337.3
+     - -0.1
+     - 187.1
+     - -21.7
    * - ``u_lane3``
-     - 260.8
-     - -10.6
-     - 151.4
-     - -8.7
+     - 327.8
+     - -9.6
+     - 194.1
+     - -13.7
 
-The partitions' port registers come 0.9 to 10.9 ps ahead of the top's at SS and 7.5 to 13.3 ps at FF. The flat mean
-arrival lies 6.6 ps (SS) and 8.5 ps (FF) under the top's own, and the registers behind the tile's inputs come that
-much later against it. The tile's flow keeps a hold margin of 12 ps at its inputs for this, which sign-off does not
-see.
+The partitions' port registers come within 9.6 ps of the top's at SS and 6.7 to 21.7 ps ahead of them at FF. The
+flat mean arrival lies 2.0 ps (SS) and 13.0 ps (FF) under the top's own, and the registers behind the tile's inputs
+come that much later against it. The tile's flow keeps a hold margin of 12 ps at its inputs for this, which sign-off
+does not see, so at FF that margin is 1.0 ps short in r19. Flat hold at FF still passes, at +10.4 ps.
 
 Reset
 -----
@@ -313,7 +315,7 @@ The tile has 24 chains, all with their ends at the south pins. Each level keeps 
 location and balanced within the level. The partitions' chains run straight to the tile's pins and are not joined to
 the top's.
 
-.. list-table:: Chains, run r16 (make checks)
+.. list-table:: Chains, run r19 (make checks)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -339,7 +341,7 @@ cycles, 45.2 us at 100 MHz. ``scan_en`` has 2.5 ns outside the tile in shift and
 edge. Shift times it from the pin at every level, setup and hold at SS and FF, to every scan flop and clock gate,
 with a minimum delay of 0. Each level gives it a port buffer, and its hold buffers are added in the ECO stage.
 Sign-off and flat timing both time shift, and our scan-shift check shifted through every chain of the final netlists
-in run r16. Every flop of every level is on a chain, 14,623 in the top, 18,085 in the front end and 14,628 in each
+in run r19. Every flop of every level is on a chain, 14,623 in the top, 18,085 in the front end and 14,628 in each
 lane.
 
 Power
@@ -358,6 +360,13 @@ Each partition has a grid of its own over it in the top.
   grid carries its own.
 - Via stacks from the partition's M6 supply pins to M7, M8 and the top's M9.
 
+The west strip, between the west edge and the front end, has one more ``VSS`` M9 strap at x = 13.5 um, between its
+pair and the front end. Because the top's M8 is cut away over the front end, the strip's straps would otherwise
+reach the mesh only at the strip's north and south ends. The front end's M8 straps are therefore carried west over
+the strip: all 32 ``VSS`` straps onto the new strap, and 23 of the 32 ``VDD`` straps onto the ``VDD`` strap at x =
+7 um, each with a via. A ``VDD`` strap is carried only where no ``VSS`` M8 stands within 1.0 um, and 16 ``VSS``
+stacks on the new strap make way for these bridges. Record r18_west_strip_bridges gives the step.
+
 The drop analysis draws a partition's current at the middle and at both ends of each of its M6 supply pins, and the M7
 pairs stand where it draws. The power stage also removes the M4 to M5 supply vias whose M4 pads come within 40 nm of
 a macro's M4 signal pins, 34 in each lane and none in the front end or the top (run r11). The macro's supply bars take
@@ -369,7 +378,7 @@ apart, 384 points a rail. ``make bumps`` writes these points from the tile's pla
 The chip must give the tile this map or a denser one. With bumps 50 um apart the top's share is missed at the
 tile's corners (record r16).
 
-.. list-table:: Power of the sustained workload, run r16
+.. list-table:: Power of the sustained workload, runs r16 and r19
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -386,19 +395,19 @@ tile's corners (record r16).
      - 160
      - 101.8, estimate
    * - ``fse_tile``, whole
-     - 505.8
-     - 723
+     - 505.7
+     - 722
      - 426.8 in the partitions, estimate
 
 The figures are each level's ``power_mw`` and ``macro_power_mw`` from its whole sign-off run, at TT on the workload
 case. The SRAM macros have one typical view, with no slow or fast corner, so the macro power and every figure built
 on it are estimates. The partitions take 499.8 mW of the tile's power, most of it in their macros, and the top's own
-cells 6.0 mW. The tile's power is that of its whole sign-off run of r16, 505.76 mW on the same workload. The
+cells 5.9 mW. The tile's power is that of its drop run of r19, 505.74 mW on the same workload. The
 current is the power over the 0.70 V supply.
 
 The static drop limit is 3% of the supply on each rail, split into 0.5% inside a partition and 2.5% in the top.
 
-.. list-table:: Static drop, run r16
+.. list-table:: Static drop, runs r16 (partitions) and r19 (tile)
    :header-rows: 1
    :widths: 22 12 12 12 42
 
@@ -419,16 +428,16 @@ The static drop limit is 3% of the supply on each rail, split into 0.5% inside a
      - a clock leaf buffer in the west pin channel of the south directory row, on both rails
    * - ``fse_tile``
      - 2.5%
-     - 2.43%
-     - 2.82%
-     - a clock buffer in the west strip level with the front end, on both rails; missed on VSS. A bridge from the
-       strip to the front end's M8 straps read 2.24% and 3.03% and was taken out (record r17_west_strip_bridge)
+     - 1.73%
+     - 1.65%
+     - a supply pin of ``u_lane1`` on VDD, and a clock buffer in the west strip level with the front end on VSS.
+       Run r16 read 2.43% and 2.82% there, before the bridges of record r18_west_strip_bridges
 
 A partition's check feeds its M6 pins as ideal sources and the tile's check feeds the bump points, so the drops add
 along a path from a bump to a cell in a partition. The sums below add the lane's worst drop, the larger of the two
 partitions' on both rails, to the tile's (``make ir-budget``).
 
-.. list-table:: Drop from a bump to a partition's cell, run r16
+.. list-table:: Drop from a bump to a partition's cell, runs r16 and r19
    :header-rows: 1
    :widths: 14 22 16 16 12 20
 
@@ -440,16 +449,16 @@ partitions' on both rails, to the tile's (``make ir-budget``).
      - State
    * - ``VDD``
      - 0.475%, ``fse_lane``
-     - 2.43%
-     - 2.90%
+     - 1.73%
+     - 2.20%
      - 3%
      - met
    * - ``VSS``
      - 0.415%, ``fse_lane``
-     - 2.82%
-     - 3.24%
+     - 1.65%
+     - 2.07%
      - 3%
-     - missed
+     - met
 
 The drop rests on the macros' estimated current.
 
@@ -559,6 +568,8 @@ are the settings themselves, and a figure that a run gave names that run.
      - The top grid, as in the section Power. Rails and M5 and M6 straps in the top's own rows, M8 and M9 straps
        2.0 um wide every 20 um over the whole tile, stacks with one column of cuts from M6 to M9, and over each
        partition M7 strap pairs at its edges and middle line, M8 straps every 6 um and stacks from its M6 pins.
+       In the west strip one more ``VSS`` M9 strap, and the front end's M8 straps carried over the strip onto its M9
+       straps (``bridge_west_strip``, which ``power.tcl`` calls after the grid builder).
    * - ``eco.tcl``
      - A late-clocked register that starts a failing path and has setup to spare at its own inputs first takes its
        clock from the input of its leaf buffer. Repair on extracted wires follows, with ``eco_hold_margin`` (front
@@ -635,7 +646,7 @@ boundary sections follow the links between the partitions, and in shift one more
    * - ``scan_enable``
      - From ``scan_en`` to the scan flops and clock gates of every level, in shift
 
-.. list-table:: Flat timing on run r16's finals, worst slack in ps (make flat-timing)
+.. list-table:: Flat timing on run r19's finals, worst slack in ps (make flat-timing)
    :header-rows: 1
    :widths: 8 7 7 10 12 12 12 12 12
 
@@ -651,105 +662,111 @@ boundary sections follow the links between the partitions, and in shift one more
    * - func
      - SS
      - setup
-     - 1.0
-     - 92.5
-     - 116.3
-     - 84.9
-     - 133.3
-     -
+     - 0.1
+     - 61.9
+     - 86.6
+     - 0.1
+     - 81.0
+     - -
    * - func
      - SS
      - hold
      - 17.0
-     - 107.6
-     - 89.4
-     - 102.2
-     - 189.0
-     -
+     - 122.5
+     - 61.6
+     - 82.8
+     - 146.4
+     - -
    * - func
      - FF
      - setup
      - 167.9
-     - 404.8
-     - 432.8
-     - 363.1
-     - 434.0
-     -
+     - 405.2
+     - 433.6
+     - 323.1
+     - 405.3
+     - -
    * - func
      - FF
      - hold
-     - 8.4
-     - 69.7
-     - 42.6
-     - 61.8
-     - 90.6
-     -
+     - 10.4
+     - 71.9
+     - 26.1
+     - 61.7
+     - 77.6
+     - -
    * - shift
      - SS
      - setup
-     - 4,660.5
-     - 9,259.5
-     - 9,283.3
-     - 9,251.9
-     - 9,300.3
-     - 4,660.5
+     - 4,610.3
+     - 9,228.9
+     - 9,253.6
+     - 9,167.1
+     - 9,248.0
+     - 4,610.3
    * - shift
      - SS
      - hold
      - 17.0
-     - 107.6
-     - 89.4
-     - 102.2
-     - 189.0
-     - 63.3
+     - 122.5
+     - 61.6
+     - 82.8
+     - 146.4
+     - 76.8
    * - shift
      - FF
      - setup
-     - 5,943.9
-     - 9,571.8
-     - 9,599.8
-     - 9,530.1
-     - 9,601.0
-     - 5,943.9
+     - 5,939.2
+     - 9,572.2
+     - 9,600.6
+     - 9,490.1
+     - 9,572.3
+     - 5,939.2
    * - shift
      - FF
      - hold
-     - 8.4
-     - 69.7
-     - 42.6
-     - 61.8
-     - 90.6
-     - 24.1
+     - 10.4
+     - 71.9
+     - 26.1
+     - 61.7
+     - 77.6
+     - 36.3
 
-Every item passes, and every loaded driver has its parasitics. The worst setup path of the tile lies inside the front
-end, from an input register into a directory macro, so it rests on the macro's typical view and is an estimate. Every
-path to or from a macro is an estimate in the same way. The worst hold path at FF runs from the receive stage's skid
-buffer to the observe table in the top. In shift the worst setup path starts at ``scan_en``, whose 7.475 ns inside
-the tile leave 4,660.5 ps at SS, and its worst hold path, +24.1 ps at FF, ends at a configuration read register of
-the top.
+Every item passes, and every loaded driver has its parasitics. The worst setup path of the tile crosses into the
+front end, from the observe lookup register ``u_cfg.lookup_gate[7]`` in the top to the input register
+``u_input.entry[241]``, at +0.1 ps. Paths to or from a macro rest on the
+macro's typical view and are estimates. The worst hold path at FF lies inside a lane, from one output register to
+another (``u_output.rsp_loc[0]`` to ``rsp_gate[3]``). In shift the worst setup path starts at ``scan_en``, whose
+7.475 ns inside the tile leave 4,610.3 ps at SS, and its worst hold path, +36.3 ps at FF, ends at a configuration
+read register of the top.
 
 What was run
 ------------
 
-Run r16 built every level from the RTL to GDS at commit 06041f9 (the flow at 8 threads) and judged it from that
-checkout, one step at a time. A clean clone of commit d533e2c rebuilt the same databases and views, by SHA-256.
+Run r16 built every level from the RTL to GDS at commit 06041f9 (the flow at 8 threads). Runs r18 and r19 rebuilt the
+tile alone on r16's partitions, from its power stage at commits 3b4c4e2 and 5ec13b7, and judged each in its own
+checkout.
 
-- ``signoff run`` at each level, at 10 to 12 cores. The lane and the front end each gave SIGNOFF PASS with 28 checks
-  passed, among them ``lock``. The tile's run passed 28 checks and failed ``ir`` on ``VSS`` (2.82% against 2.5%).
-- ``make handoff``, which finds all 31 views, and ``make checks``. Each level's final netlist is equivalent to its
-  RTL, no control output is unknown from edge 4 after reset, every one of the 24 chains shifts, and SLVT cells are
-  15.8% of the whole tile (17.5% at most at a level, against 35%).
-- ``make flat-timing``, which passes all 48 items in both modes at SS and FF, and ``make clock-report``.
-- ``make ir-budget`` on the runs' reports, which fails the ``VSS`` sums (section Power).
-- Not run: one clean-checkout ``make signoff``, the release bars, a whole sign-off of the hand-off folder, the DRC
-  deck on the windows outside the sample, timing of the tile placed MX, and any check of the tile against the
-  memory port's or the router's own views, which we do not have.
+- ``signoff run`` of the lane and the front end in r16, each SIGNOFF PASS with 28 checks passed, among them ``lock``.
+- The tile's whole ``signoff run`` in r18. It gave SIGNOFF FAIL with 28 checks passed and ``electrical``
+  failed, at 24 scan-enable pins (0.3217 ns of slew against 0.32 ns). ``slack`` (setup +3.5 ps at SS, hold +10.4 ps
+  at FF), ``clocks``, ``drc``, ``lvs``, ``ir`` (1.73% and 1.59%), ``goals`` and ``levels`` passed.
+- ``signoff run --only`` on r19's tile: ``electrical`` and ``slack`` pass, and ``levels``, ``power`` and ``ir`` pass
+  with the partitions' current.
+- ``make handoff``, which finds all 31 views, and ``make checks`` on r19. Each level's final netlist is equivalent to
+  its RTL, no control output is unknown from edge 4 after reset, every one of the 24 chains shifts, and SLVT cells are
+  14.9% of the whole tile (16.7% at most at a level, against 35%).
+- ``make flat-timing``, which passes all 48 items in both modes at SS and FF, and ``make clock-report``, on r19.
+- ``make ir-budget`` on r19's drop run and r16's partition runs, which passes every sum (section Power).
+- Not run: the tile's whole sign-off of r19, one clean-checkout ``make signoff``, the release bars, a whole sign-off
+  of the hand-off folder, the DRC deck on the windows outside the sample, timing of the tile placed MX, and any check
+  of the tile against the memory port's or the router's own views, which we do not have.
 
 Open items
 ----------
 
-The pending list holds the tile's drop (section Power). Thin margins that the array should know of, from run r16,
-are in the table below.
+The pending list is empty, and the tile has no whole sign-off run of its current layout yet (section What was run).
+Thin margins that the array should know of, from runs r16 and r19, are in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -772,9 +789,13 @@ are in the table below.
      - at most 41.65 ps
      - ``u_input.entry[132]`` against the mean arrival (sign-off)
    * - Flat setup at SS
-     - +1.0 ps
+     - +0.1 ps
      - at least 0
-     - ``u_input.entry[33]`` to a directory macro inside the front end (flat timing)
+     - ``u_cfg.lookup_gate[7]`` in the top to ``u_input.entry[241]`` in the front end (flat timing)
+   * - Hold at the tile's inputs, FF
+     - 13.0 ps later in the flat tile
+     - 12 ps flow margin
+     - the registers behind the tile's inputs (clock report); flat hold passes at +10.4 ps
 
 Revision 1
 ----------
