@@ -9,12 +9,12 @@ interface description, and every limit is in the specification.
 Figures that depend on the layout name the run that made them. Run r19 is the layout of release 1.2, which builds
 revision 1 from the RTL and times ``scan_en`` in shift. Its partitions are those of run r16, where the lane and the
 front end gave SIGNOFF PASS. Its tile differs from r16's in the top's grid over the west strip (section Power) and
-in a slew margin at global route. The tile's whole sign-off run of r18, on the same grid without the slew margin, passed every check but
-``electrical``. Run r19 passes ``electrical``, ``slack`` and the drop check, each run alone, and has had no whole
-run, so release 1.1 stays the signed-off release. The partitions' outlines and places have not changed since run r09, so the figures of earlier
-runs for them still hold. The tile is 0.108 um wider than in r09, because its east strip is sized from the measured
-area of its east units, which grew with revision 1. Release 1.0 (commit 87ad462, run r12) and release 1.1 (commit
-5e7831f, run r15) are the earlier releases.
+in a slew margin at global route. The tile's whole sign-off run of r18, on the same grid without the slew margin,
+passed every check but ``electrical``. Run r19 passes ``electrical``, ``slack`` and the drop check, each run alone,
+and has had no whole run, so release 1.1 stays the signed-off release. The partitions' outlines and places have not
+changed since run r09, so the figures of earlier runs for them still hold. The tile is 0.108 um wider than in r09,
+because its east strip is sized from the measured area of its east units, which grew with revision 1. Release 1.0
+(commit 87ad462, run r12) and release 1.1 (commit 5e7831f, run r15) are the earlier releases.
 
 Placement in the array
 ----------------------
