@@ -100,7 +100,7 @@ since then is revision 1 (specification, section Revision 1), in the tree from c
   scan-enable pins of the receive registers (0.3217 ns of slew against 0.32 ns), which the flow's own check did not
   see (record r19_tile_slew_margin). Commit 5ec13b7 repairs slew with a 10% margin at global route, as the lane does.
   On its layout `electrical` and `slack` pass, each run alone, and the worst slew is 0.3198 ns, so 0.2 ps inside the
-  limit. The next step is one whole tile run at that commit, about 3 hours 20 minutes at 14 cores and about 30 GB in
+  limit. The next step is one whole tile run at that commit, about 3 hours 45 minutes at 14 cores and about 30 GB in
   its DRC step. The west strip's drop, which r16 missed on `VSS` (2.82%), is met since the front end's M8 straps are
   carried over the strip (record r18_west_strip_bridges).
 - No single `make signoff` ran from a clean checkout, and the release bars were not applied. A clean clone of commit
