@@ -99,10 +99,10 @@ The tile is 1.95:1 along west-east. The spine between the lane rows runs from y 
    * - ``VDD``, ``VSS``
      - over the die
      - M9
-     - Straps north to south, 2.0 um wide, one of each net every 20 um. The abstract has 33 full-height shapes of
-       ``VDD``, 34 of ``VSS`` and 11 short ``VDD`` pieces at x 219 to 221, in the channel east of the front end. The grid
-       builder adds these pieces only together with the partitions' grids, and they need no connection from the
-       array
+     - Straps north to south, 2.0 um wide, one of each net every 20 um, and one more ``VSS`` strap in the west
+       strip. The abstract has 33 full-height shapes of ``VDD``, 34 of ``VSS`` and 11 short ``VDD`` pieces at x 219
+       to 221, in the channel east of the front end. The grid builder adds these pieces only together with the
+       partitions' grids, and they need no connection from the array
 
 Signal pins keep clear of the supply straps where these reach the die edge. The tile routes signals to M7, and its
 abstract blocks M1 to M9 over the whole outline, so the array routes over a tile on no layer. Power reaches the tile
@@ -240,8 +240,8 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
 
 Insertion is the mean arrival at the level's own registers, from the level's ``clk`` pin, in func, from the level's
 whole sign-off run (``clock_arrival_clk_func_SS_ns`` and the like, ``clock_skew_ns``, and the port register skew in
-func from its ``clocks`` check). The tile's figure leaves out the partitions' registers. The clock report, on the flow's own extraction, puts the tile's
-mean at 572.4 ps (SS) and 349.0 ps (FF) in run r19.
+func from its ``clocks`` check). The tile's figure leaves out the partitions' registers. The clock report, on the
+flow's own extraction, puts the tile's mean at 572.4 ps (SS) and 349.0 ps (FF) in run r19.
 
 .. list-table:: Flat skew of the partitions' port registers to the top's facing registers, run r19 (make clock-report)
    :header-rows: 1
@@ -734,9 +734,9 @@ boundary sections follow the links between the partitions, and in shift one more
 
 Every item passes, and every loaded driver has its parasitics. The worst setup path of the tile crosses into the
 front end, from the observe lookup register ``u_cfg.lookup_gate[7]`` in the top to the input register
-``u_input.entry[241]``, at +0.1 ps. Paths to or from a macro rest on the
-macro's typical view and are estimates. The worst hold path at FF lies inside a lane, from one output register to
-another (``u_output.rsp_loc[0]`` to ``rsp_gate[3]``). In shift the worst setup path starts at ``scan_en``, whose
+``u_input.entry[241]``, at +0.1 ps. Paths to or from a macro rest on the macro's typical view and are estimates.
+The worst hold path at FF lies inside a lane, from one output register to another (``u_output.rsp_loc[0]`` to
+``rsp_gate[3]``). In shift the worst setup path starts at ``scan_en``, whose
 7.475 ns inside the tile leave 4,610.3 ps at SS, and its worst hold path, +36.3 ps at FF, ends at a configuration
 read register of the top.
 
@@ -744,8 +744,8 @@ What was run
 ------------
 
 Run r16 built every level from the RTL to GDS at commit 06041f9 (the flow at 8 threads). Runs r18 and r19 rebuilt the
-tile alone on r16's partitions, from its power stage at commits 3b4c4e2 and 5ec13b7, and judged each in its own
-checkout.
+tile alone on r16's partitions, at commits 3b4c4e2 (from its power stage) and 5ec13b7 (from its floorplan, with the
+same layout as r18 up to global route), and judged each in its own checkout.
 
 - ``signoff run`` of the lane and the front end in r16, each SIGNOFF PASS with 28 checks passed, among them ``lock``.
 - The tile's whole ``signoff run`` in r18. It gave SIGNOFF FAIL with 28 checks passed and ``electrical``
@@ -792,6 +792,10 @@ Thin margins that the array should know of, from runs r16 and r19, are in the ta
      - +0.1 ps
      - at least 0
      - ``u_cfg.lookup_gate[7]`` in the top to ``u_input.entry[241]`` in the front end (flat timing)
+   * - Slew in the tile, SS
+     - 0.3198 ns
+     - at most 0.32 ns
+     - a scan-enable pin of a detection queue in the east strip (sign-off ``electrical`` of r19)
    * - Hold at the tile's inputs, FF
      - 13.0 ps later in the flat tile
      - 12 ps flow margin

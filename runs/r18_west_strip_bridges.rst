@@ -45,7 +45,7 @@ drop in squares of 25 um along the strip (x below 25 um) shows why:
    VSS 60171fe     1.9   2.9   5.0   6.1   7.5   9.0   8.0  12.5   7.3   6.6   5.0   2.5   1.4   0.9
 
 The bridge removed most of the climb along the strip on ``VSS``. The ``VDD`` profile is r16's, with a peak at y = 175
-to 200 um, where the rebuilt clock tree put its strip buffers. The current on the ``VDD`` M9 strap of the strip was
+to 200 um, where the worst point is a leaf buffer of the rebuilt clock tree. We did not list the cells in that square. The current on the ``VDD`` M9 strap of the strip was
 not higher than in r16 (0.57 to 0.85 mA across y = 71, 120, 180 and 262 um, against 0.56 to 0.94 mA), so the rise is
 the local load at that peak on top of the climb that ``VDD`` still had.
 
