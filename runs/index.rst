@@ -575,6 +575,15 @@ global-route edges over their reduced capacity. Each record gives the commit of 
      -
      -
      -
+   * - r20_tile_signoff
+     - fse_tile
+     - routed; whole sign-off of r19's layout, SIGNOFF PASS with 29 checks (drop 1.73%, 1.65%)
+     - +4.9
+     - 0
+     - +11.2 (FF)
+     - 3
+     - 0
+     - 9,488
 
 Synthesis slacks are the synthesis tool's own estimate, with wire loads by fan-out and no repair. Placement slacks use
 ideal clocks, and routed slacks the propagated clock. The bench's figures are in r05_bench_and_mutants.

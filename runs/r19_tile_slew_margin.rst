@@ -82,5 +82,5 @@ Not run
 
 - The tile's whole sign-off of this layout. Its ``drc``, ``lvs``, ``clocks``, ``goals`` and the other checks that
   depend on the routing were last run on 3b4c4e2, in record r18_west_strip_bridges. The router reports no
-  violation on this layout.
+  violation on this layout. Record r20_tile_signoff gives the whole run that followed.
 - One ``make signoff`` from a clean checkout, and the release bars.

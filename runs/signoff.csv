@@ -35,15 +35,15 @@ fse_tile,bench_cycles,15279
 fse_tile,bench_gates_per_kcycle,1000
 fse_tile,bench_latency_cycles,20
 fse_tile,bench_merged_per_kcycle,32000
-fse_tile,cell_area_um2,9637.19
+fse_tile,cell_area_um2,9488.23
 fse_tile,core_area_um2,216674
 fse_tile,die_area_um2,216674
 fse_tile,excepted_endpoints,48
 fse_tile,exceptions,3
-fse_tile,hold_slack_ns,0.010432
+fse_tile,hold_slack_ns,0.011244
 fse_tile,period_ns,0.833
-fse_tile,power_mw,505.789
-fse_tile,setup_slack_ns,0.003454
+fse_tile,power_mw,505.743
+fse_tile,setup_slack_ns,0.004903
 fse_tile,synth_cells,36958
 fse_tile,timed_endpoints,77572
-fse_tile,wire_length_um,765610
+fse_tile,wire_length_um,765157
