@@ -160,11 +160,10 @@ Budgets
      - The split is 0.5% in a partition and 2.5% in the top. Bumps stand at most 40 um apart on each rail, each as
        points on the M9 straps under its pad. At 50 um the top reads 6.64% on VSS (record r16).
      - Sign-off check ir of ``fse_lane``, ``fse_front`` and ``fse_tile`` with those sources
-     - Run r19: the lane drops 0.47% and the front end 0.46% (limit 0.5%, run r16). The tile drops 1.73% on VDD and
-       1.65% on VSS with bumps 40 um apart (limit 2.5%), and the sums through a partition are at most 2.20% (limit
-       3%). Run r16 read 2.82% on VSS in the west strip, before the top's grid carried the front end's M8 straps over
-       the strip (record r18_west_strip_bridges). Met in a drop run of its own. The tile's whole sign-off of this
-       layout has not run
+     - Run r20: the lane drops 0.47% and the front end 0.46% (limit 0.5%, run r16). The tile drops 1.73% on VDD and
+       1.65% on VSS with bumps 40 um apart (limit 2.5%) in its whole sign-off, which passes, and the sums through a
+       partition are at most 2.20% (limit 3%). Run r16 read 2.82% on VSS in the west strip, before the top's grid
+       carried the front end's M8 straps over the strip (record r18_west_strip_bridges)
    * - B5
      - The lane estimate of 52,000 cells is low. A count of units gives about 61,000 placed, 327,000 in all, and
        choosing the width nearest 290,000 could give a width below 8 and miss 32 merged entries a cycle.

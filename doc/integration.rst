@@ -6,15 +6,15 @@ to know about one tile: its place and outline, its ports and budgets, clock, res
 budgets, the scripts that shape the layout, and the views we hand off. The function and the formats are in the
 interface description, and every limit is in the specification.
 
-Figures that depend on the layout name the run that made them. Run r19 is the layout of release 1.2, which builds
-revision 1 from the RTL and times ``scan_en`` in shift. Its partitions are those of run r16, where the lane and the
-front end gave SIGNOFF PASS. Its tile differs from r16's in the top's grid over the west strip (section Power) and
-in a slew margin at global route. The tile's whole sign-off run of r18, on the same grid without the slew margin,
-passed every check but ``electrical``. Run r19 passes ``electrical``, ``slack`` and the drop check, each run alone,
-and has had no whole run, so release 1.1 stays the signed-off release. The partitions' outlines and places have not
-changed since run r09, so the figures of earlier runs for them still hold. The tile is 0.108 um wider than in r09,
-because its east strip is sized from the measured area of its east units, which grew with revision 1. Release 1.0
-(commit 87ad462, run r12) and release 1.1 (commit 5e7831f, run r15) are the earlier releases.
+Figures that depend on the layout name the run that made them. Run r19 is the layout meant for release 1.2, which
+builds revision 1 from the RTL and times ``scan_en`` in shift. Its partitions are those of run r16, where the lane
+and the front end gave SIGNOFF PASS. Its tile differs from r16's in the top's grid over the west strip (section
+Power) and in a slew margin at global route. Run r20, the tile's whole sign-off of r19's build, gave SIGNOFF PASS.
+No single clean-checkout ``make signoff`` has run on this layout, so release 1.1 stays the last release. The
+partitions' outlines and places have not changed since run r09, so the figures of earlier runs for them still
+hold. The tile is 0.108 um wider than in r09, because its east strip is sized from the measured area of its east
+units, which grew with revision 1. Release 1.0 (commit 87ad462, run r12) and release 1.1 (commit 5e7831f, run r15)
+are the earlier releases.
 
 Placement in the array
 ----------------------
@@ -209,7 +209,7 @@ buffers until the partition's port registers, at the insertion measured on the r
 registers on its pins at SS and FF. Sign-off holds the port registers of each level within 5% of the period of
 their mean. ``make clock-report`` measures each level alone and the flat skew.
 
-.. list-table:: Clock figures, runs r16 (partitions) and r18 (tile, layout of 3b4c4e2)
+.. list-table:: Clock figures, runs r16 (partitions) and r20 (tile)
    :header-rows: 1
    :widths: 18 16 16 16 14 20
 
@@ -220,10 +220,10 @@ their mean. ``make clock-report`` measures each level alone and the flat skew.
      - Skew (ps)
      - Port register skew (ps)
    * - ``fse_tile``
-     - 579.1
-     - 436.8
-     - 355.4
-     - 46.2
+     - 581.1
+     - 438.4
+     - 356.9
+     - 48.8
      - 11.1
    * - ``fse_front``
      - 310.6
@@ -378,7 +378,7 @@ apart, 384 points a rail. ``make bumps`` writes these points from the tile's pla
 The chip must give the tile this map or a denser one. With bumps 50 um apart the top's share is missed at the
 tile's corners (record r16).
 
-.. list-table:: Power of the sustained workload, runs r16 and r19
+.. list-table:: Power of the sustained workload, runs r16 and r20
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -402,12 +402,12 @@ tile's corners (record r16).
 The figures are each level's ``power_mw`` and ``macro_power_mw`` from its whole sign-off run, at TT on the workload
 case. The SRAM macros have one typical view, with no slow or fast corner, so the macro power and every figure built
 on it are estimates. The partitions take 499.8 mW of the tile's power, most of it in their macros, and the top's own
-cells 5.9 mW. The tile's power is that of its drop run of r19, 505.74 mW on the same workload. The
+cells 5.9 mW. The tile's power is that of its whole sign-off run, r20, 505.74 mW on the same workload. The
 current is the power over the 0.70 V supply.
 
 The static drop limit is 3% of the supply on each rail, split into 0.5% inside a partition and 2.5% in the top.
 
-.. list-table:: Static drop, runs r16 (partitions) and r19 (tile)
+.. list-table:: Static drop, runs r16 (partitions) and r20 (tile)
    :header-rows: 1
    :widths: 22 12 12 12 42
 
@@ -437,7 +437,7 @@ A partition's check feeds its M6 pins as ideal sources and the tile's check feed
 along a path from a bump to a cell in a partition. The sums below add the lane's worst drop, the larger of the two
 partitions' on both rails, to the tile's (``make ir-budget``).
 
-.. list-table:: Drop from a bump to a partition's cell, runs r16 and r19
+.. list-table:: Drop from a bump to a partition's cell, runs r16 and r20
    :header-rows: 1
    :widths: 14 22 16 16 12 20
 
@@ -745,28 +745,30 @@ What was run
 
 Run r16 built every level from the RTL to GDS at commit 06041f9 (the flow at 8 threads). Runs r18 and r19 rebuilt the
 tile alone on r16's partitions, at commits 3b4c4e2 (from its power stage) and 5ec13b7 (from its floorplan, with the
-same layout as r18 up to global route), and judged each in its own checkout.
+same layout as r18 up to global route), and judged each in its own checkout. Run r20 is the whole sign-off of r19's
+build.
 
 - ``signoff run`` of the lane and the front end in r16, each SIGNOFF PASS with 28 checks passed, among them ``lock``.
-- The tile's whole ``signoff run`` in r18. It gave SIGNOFF FAIL with 28 checks passed and ``electrical``
-  failed, at 24 scan-enable pins (0.3217 ns of slew against 0.32 ns). ``slack`` (setup +3.5 ps at SS, hold +10.4 ps
-  at FF), ``clocks``, ``drc``, ``lvs``, ``ir`` (1.73% and 1.59%), ``goals`` and ``levels`` passed.
-- ``signoff run --only`` on r19's tile: ``electrical`` and ``slack`` pass, and ``levels``, ``power`` and ``ir`` pass
-  with the partitions' current.
+- The tile's whole ``signoff run`` of r19's build, in r20. It gave SIGNOFF PASS with 29 checks passed, among them
+  ``slack`` (setup +4.9 ps at SS, hold +11.2 ps at FF), ``electrical`` (worst slew 0.3198 ns), ``clocks``, ``drc``,
+  ``lvs``, ``ir`` (1.73% and 1.65%), ``goals`` and ``levels``. A clean clone rebuilt that tile with the same SHA-256.
+- The tile's whole ``signoff run`` of the layout before the slew margin (commit 3b4c4e2, run r18), which failed
+  ``electrical`` alone, at 24 scan-enable pins (0.3217 ns of slew against 0.32 ns).
 - ``make handoff``, which finds all 31 views, and ``make checks`` on r19. Each level's final netlist is equivalent to
   its RTL, no control output is unknown from edge 4 after reset, every one of the 24 chains shifts, and SLVT cells are
   14.9% of the whole tile (16.7% at most at a level, against 35%).
 - ``make flat-timing``, which passes all 48 items in both modes at SS and FF, and ``make clock-report``, on r19.
-- ``make ir-budget`` on r19's drop run and r16's partition runs, which passes every sum (section Power).
-- Not run: the tile's whole sign-off of r19, one clean-checkout ``make signoff``, the release bars, a whole sign-off
-  of the hand-off folder, the DRC deck on the windows outside the sample, timing of the tile placed MX, and any check
-  of the tile against the memory port's or the router's own views, which we do not have.
+- ``make ir-budget`` on r20's run and r16's partition runs, which passes every sum (section Power).
+- Not run: one clean-checkout ``make signoff``, the release bars, a whole sign-off of the hand-off folder, the DRC
+  deck on the windows outside the sample, timing of the tile placed MX, and any check of the tile against the memory
+  port's or the router's own views, which we do not have.
 
 Open items
 ----------
 
-The pending list is empty, and the tile has no whole sign-off run of its current layout yet (section What was run).
-Thin margins that the array should know of, from runs r16 and r19, are in the table below.
+The pending list is empty, and every level has given SIGNOFF PASS on its current layout, each in a run of its own
+(section What was run). Thin margins that the array should know of, from runs r16, r19 and r20, are in the table
+below.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +797,7 @@ Thin margins that the array should know of, from runs r16 and r19, are in the ta
    * - Slew in the tile, SS
      - 0.3198 ns
      - at most 0.32 ns
-     - a scan-enable pin of a detection queue in the east strip (sign-off ``electrical`` of r19)
+     - a scan-enable pin of a detection queue in the east strip (sign-off ``electrical`` of r20)
    * - Hold at the tile's inputs, FF
      - 13.0 ps later in the flat tile
      - 12 ps flow margin

@@ -9,45 +9,45 @@ partition types, the front end (`fse_front`, the gate directory and good-machine
 
 ![Routed tile, run r19](runs/tile.png)
 
-**Layout of run r19, commit 5ec13b7. Not signed off.** This layout builds revision 1 (the DETECTED register and ID
-revision 1, specification, section Revision 1) with the flow from the RTL at every level. Shift times `scan_en` from
-its pin at every level, and the chip must give the tile bumps at most 40 um apart on each rail (specification,
-section Power and IR drop). The lane and the front end each gave SIGNOFF PASS in a whole sign-off run of r16, and
-their layouts are unchanged since. In the tile, the front end's M8 supply straps are now carried west over the west
-strip onto the strip's own M9 straps, which took the top's drop from 2.43% and 2.82% (r16) to 1.73% and 1.65%. The
-tile's whole sign-off run of r18 (commit 3b4c4e2) passed every check but `electrical`, where 24 scan-enable pins read
-321.7 ps of slew against 320 ps. Run r19 repairs slew with a margin at global route, and its `electrical`, `slack`
-and drop checks pass, each run alone, but its whole sign-off has not run. The project's checks, flat timing in both
-modes and the clock report pass on r19. Release 1.1 (commit 5e7831f) stays the last signed-off release. The table
-gives each target with its figure and the run that made it.
+**Layout of run r19, commit 5ec13b7. SIGNOFF PASS at every level, each level in a run of its own.** This layout
+builds revision 1 (the DETECTED register and ID revision 1, specification, section Revision 1) with the flow from the
+RTL at every level. Shift times `scan_en` from its pin at every level, and the chip must give the tile bumps at most
+40 um apart on each rail (specification, section Power and IR drop). The lane and the front end each gave SIGNOFF
+PASS in a whole sign-off run of r16, and their layouts are unchanged since. The tile's whole sign-off of r19's
+layout gave SIGNOFF PASS in run r20. In the tile, the front end's M8 supply straps are carried west over the west
+strip onto the strip's own M9 straps, which took the top's drop from 2.43% and 2.82% (r16) to 1.73% and 1.65%, and
+global route repairs slew with a margin, which r18's whole run had missed by 1.7 ps at 24 scan-enable pins. The
+project's checks, flat timing in both modes, the clock report and the drop sum pass on this layout. The single
+clean-checkout `make signoff` that signs the design off as a release has not run, so release 1.1 (commit 5e7831f)
+stays the last release. The table gives each target with its figure and the run that made it.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane +0.42 ps, front end +10.3 ps (r16), top +4.9 ps; flat +0.1 ps | sign-off `slack`, `make flat-timing`, r19 | met |
+| Setup at 1.2 GHz, SS, 25 ps uncertainty, 5% OCV | slack at least 0 | lane +0.42 ps, front end +10.3 ps (r16), top +4.9 ps; flat +0.1 ps | sign-off `slack` (r20), `make flat-timing` (r19) | met |
 | Hold, 8 ps uncertainty | slack at least 0 | lane +10.2 ps (FF), front end +2.7 ps (TT) (r16), top +11.2 ps (FF); flat +10.4 ps (FF) | as above | met |
-| Scan shift at 100 MHz, `scan_en` 2.5 ns outside | slack at least 0 | `scan_en` to every scan flop and clock gate, setup at SS: +3,568 ps (lane), +3,543 ps (front end) (r16), +4,646 ps (top); flat setup +4,610.3 ps, hold +36.3 ps (FF) from `scan_en` | sign-off `slack` in shift, `make flat-timing`, r19 | met |
+| Scan shift at 100 MHz, `scan_en` 2.5 ns outside | slack at least 0 | `scan_en` to every scan flop and clock gate, setup at SS: +3,568 ps (lane), +3,543 ps (front end) (r16), +4,646 ps (top); flat setup +4,610.3 ps, hold +36.3 ps (FF) from `scan_en` | sign-off `slack` in shift (r20), `make flat-timing` (r19) | met |
 | Latency, west to east | at most 20 cycles to the result of a gate without detection words (with k of them, 21 + k) | 20 | bench, workload run, r16 | met |
 | Gate rate, short lists | 1,000 a kilocycle | 1,000 | as above | met |
 | Merged entries, long lists | 32,000 a kilocycle | 32,000 | as above | met |
-| West and east port budgets | 330 ps, 375 ps outside | the top's own sign-off passes them, and flat timing meets them with every level's parasitics | sign-off `slack`, `make flat-timing`, r19 | met |
-| Outline | about 2:1 west to east | 650.32 x 333.18 um, 1.95:1 | floorplan check, sign-off `goals`, r18 | met |
+| West and east port budgets | 330 ps, 375 ps outside | the top's own sign-off passes them, and flat timing meets them with every level's parasitics | sign-off `slack` (r20), `make flat-timing` (r19) | met |
+| Outline | about 2:1 west to east | 650.32 x 333.18 um, 1.95:1 | floorplan check, sign-off `goals`, r20 | met |
 | Starting utilization | lane 62%, front end 60% | 61.8%, 59.9% | floorplan check | met |
-| Die area at RTL freeze | lane 27,000, front end 37,500, tile 218,000 um2 | 26,957, 37,324, 216,674 um2 | sign-off `goals`, r16 and r18 | met |
+| Die area at RTL freeze | lane 27,000, front end 37,500, tile 218,000 um2 | 26,957, 37,324, 216,674 um2 | sign-off `goals`, r16 and r20 | met |
 | Channels between partitions | at most 12 um | all within 12 um | floorplan check | met |
 | Layers | partitions to M6, top to M7, power on M8 and M9 | partitions to M6; the top's signals to M7, its mesh on M8 and M9, with M5 and M6 straps in its own rows and M7 strap pairs over each partition | floorplan check, sign-off `routing` | met |
 | SLVT share | at most 35% of cells | 14.9% of the whole tile, at most 16.7% at a level | `make vt-share`, r19 | met |
-| Static IR drop, bumps 40 um apart | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36% (r16), top 1.73% and 1.65%; sums through a lane 2.20% and 2.07% | sign-off `ir`, `make ir-budget`, r19 | met in a drop run alone |
-| Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, and the top within its 50,000 (size passes) | sign-off `size`, r16 and r18 | met |
-| Coverage | 90% of lines and branches | lane 100% and 99.7%, front end 100% and 100% (r16), top 100% and 99.8% | sign-off `coverage`, r18 | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, front end 28 and 18 (r16), top 29 and 20, its one survivor the unreachable packer compare of record r13 | sign-off `mutants`, r18 | met |
-| Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl` (r18), `make checks` (r19) | met |
+| Static IR drop, bumps 40 um apart | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36% (r16), top 1.73% and 1.65%; sums through a lane 2.20% and 2.07% | sign-off `ir`, `make ir-budget`, r20 | met |
+| Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, and the top within its 50,000 (size passes) | sign-off `size`, r16 and r20 | met |
+| Coverage | 90% of lines and branches | lane 100% and 99.7%, front end 100% and 100% (r16), top 100% and 99.8% | sign-off `coverage`, r20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, front end 28 and 18 (r16), top 29 and 20, its one survivor the unreachable packer compare of record r13 | sign-off `mutants`, r20 | met |
+| Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl` (r20), `make checks` (r19) | met |
 | Full scan | every flop on a chain | 14,623 flops in the top, 18,085 in the front end, 14,628 in each lane; all 24 chains shift | `make checks`, r19 | met |
-| DRC and LVS | clean | clean at every level on the deck's sampled windows, LVS passes at every level; the tile checked in r18, before the slew margin | sign-off `drc`, `lvs`, r16 and r18 | met (tile: r18 layout) |
-| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 28 checks (r16); the top not signed off: r18's whole run failed `electrical` alone (slew 0.3217 ns against 0.32 ns), and r19 passes that check in a run of its own | `signoff run` at each level, r16, r18 and r19 | open |
+| DRC and LVS | clean | clean at every level on the deck's sampled windows, LVS passes at every level | sign-off `drc`, `lvs`, r16 and r20 | met |
+| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 28 checks (r16), top PASS with 29 (r20); no single clean-checkout `make signoff` has run on this layout | `signoff run` at each level, r16 and r20 | met at each level; the clean-checkout run is open |
 
-The partitions' figures come from run r16 on commit 06041f9. The tile's come from run r19 on commit 5ec13b7 where a
-row names r19, and from run r18 on commit 3b4c4e2, whose tile differs from r19's from global route on, where it names
-r18. `runs/signoff.csv` holds every level's sign-off figures.
+The partitions' figures come from run r16 on commit 06041f9. The tile's come from commit 5ec13b7, from the flow and
+the project's checks of run r19 and the whole sign-off of that build in run r20. `runs/signoff.csv` holds every
+level's sign-off figures.
 [runs/](runs/index.rst) has the records. The SRAM macros have a typical view only, so every figure on a path to or
 from a macro, and the power and drop, are estimates.
 
@@ -96,17 +96,15 @@ since then is revision 1 (specification, section Revision 1), in the tree from c
   run. The tile's abstract carries 11 short `VDD` pieces on M9 in the channel east of the front end. The grid
   builder's channel repair adds them, because the lanes' halo begins 0.19 um west of the nearest `VDD` M9 strap, and
   they join no partition grid (record r13). Release 1.1's ECO removed them; the flow leaves them.
-- The tile is not signed off. Run r18's whole sign-off of commit 3b4c4e2 failed `electrical` alone, at 24
-  scan-enable pins of the receive registers (0.3217 ns of slew against 0.32 ns), which the flow's own check did not
-  see (record r19_tile_slew_margin). Commit 5ec13b7 repairs slew with a 10% margin at global route, as the lane does.
-  On its layout `electrical` and `slack` pass, each run alone, and the worst slew is 0.3198 ns, so 0.2 ps inside the
-  limit. The next step is one whole tile run at that commit, about 3 hours 45 minutes at 14 cores and about 30 GB in
-  its DRC step. The west strip's drop, which r16 missed on `VSS` (2.82%), is met since the front end's M8 straps are
-  carried over the strip (record r18_west_strip_bridges).
-- No single `make signoff` ran from a clean checkout, and the release bars were not applied. A clean clone of commit
-  c43df52, with r16's partition builds copied in, rebuilt r18's tile from synthesis with the same SHA-256 for its
-  netlists, DEF, GDS and SPEF. r19's tile was built and judged in one checkout. For r16, a clean clone of commit
-  d533e2c rebuilt every level's databases and views with the same SHA-256 as the judged build.
+- The tile's worst slew is 0.3198 ns against 0.32 ns, at a scan-enable pin of a detection queue in the east strip
+  (run r20). The flow's extraction reads slightly faster edges than sign-off's, so the tile, like the lane, repairs
+  slew with a 10% margin at global route, and that margin leaves 0.2 ps by sign-off's figure (record
+  r19_tile_slew_margin).
+- No single `make signoff` ran from a clean checkout on this layout, and the release bars were not applied. Each
+  level gave SIGNOFF PASS in a run of its own, the partitions in r16 and the tile in r20, about 3 hours 15 minutes at
+  14 cores and about 30 GB in its DRC step. A clean clone of commit 3356df1, with r16's partition builds copied in,
+  rebuilt r20's tile from synthesis with the same SHA-256 for its netlists, DEF, GDS and SPEF. For r16, a clean clone
+  of commit d533e2c rebuilt every level's databases and views with the same SHA-256 as the judged build.
 
 ## Using the repository
 
