@@ -748,7 +748,8 @@ tile alone on r16's partitions, at commits 3b4c4e2 (from its power stage) and 5e
 same layout as r18 up to global route), and judged each in its own checkout. Run r20 is the whole sign-off of r19's
 build.
 
-- ``signoff run`` of the lane and the front end in r16, each SIGNOFF PASS with 28 checks passed, among them ``lock``.
+- ``signoff run`` of the lane and the front end in r16, each SIGNOFF PASS with 28 checks passed, among them ``lock``,
+  and again with the release bars in r20, each SIGNOFF PASS with 29 checks passed.
 - The tile's whole ``signoff run`` of r19's build, in r20. It gave SIGNOFF PASS with 29 checks passed, among them
   ``slack`` (setup +4.9 ps at SS, hold +11.2 ps at FF), ``electrical`` (worst slew 0.3198 ns), ``clocks``, ``drc``,
   ``lvs``, ``ir`` (1.73% and 1.65%), ``goals`` and ``levels``. A clean clone rebuilt that tile with the same SHA-256.
@@ -759,9 +760,9 @@ build.
   14.9% of the whole tile (16.7% at most at a level, against 35%).
 - ``make flat-timing``, which passes all 48 items in both modes at SS and FF, and ``make clock-report``, on r19.
 - ``make ir-budget`` on r20's run and r16's partition runs, which passes every sum (section Power).
-- Not run: one clean-checkout ``make signoff``, the release bars, a whole sign-off of the hand-off folder, the DRC
-  deck on the windows outside the sample, timing of the tile placed MX, and any check of the tile against the memory
-  port's or the router's own views, which we do not have.
+- Not run: one clean-checkout ``make signoff``, the release bars on the tile, a whole sign-off of the hand-off
+  folder, the DRC deck on the windows outside the sample, timing of the tile placed MX, and any check of the tile
+  against the memory port's or the router's own views, which we do not have.
 
 Open items
 ----------

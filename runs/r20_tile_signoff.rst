@@ -98,11 +98,38 @@ A clean clone of commit 3356df1, with r16's partition builds and views copied in
 with ``make final-fse_tile THREADS=8`` in 4.1 minutes. Its ``synth.v``, ``final.v``, ``final.def``, ``final.gds``
 and ``final.spef`` have the same SHA-256 as the build that this run judged.
 
+Release bars on the partitions
+------------------------------
+
+After the tile's run, each partition's r16 build was judged again with the release bars, each run with its own
+output folder, one after the other:
+
+.. code-block:: text
+
+   signoff run signoff/fse_lane.toml --release -j 14 --out <scratch>/rel_lane
+   SIGNOFF PASS fse_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/fse_front.toml --release -j 14 --out <scratch>/rel_front
+   SIGNOFF PASS fse_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+They took 26 and 24 minutes. ``record`` passed 18 of 18 items at each level, so every figure matches the level's r16
+row in ``runs/signoff.csv`` within its bar. With the longer proofs of a release run, the command proved the lane's
+mutant 2 (``fse_compact.sv``, line 89) equivalent, where run r16 had left it a survivor, and drew another in its
+place, which the bench caught:
+
+.. code-block:: text
+
+   2,all,equivalent,,"rtl/fse_compact.sv:89: bit 0 of a constant inverted in '(MW_BITS+2)'(j) == (MW_BITS+2)'(held_now) + (MW_BITS+2)'(s)', in the logic of u_compact.joined"
+   mutants all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   mutants control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The lane's other survivors (24 and 93) and the front end's (6, 9, 94 and 99) are those of run r16, with their
+arguments in records r09_mutants and r16.
+
 Not run
 -------
 
-- One ``make signoff`` from a clean checkout, and the release bars. The lane and the front end were last signed off
-  in run r16, on the layouts that this tile places.
+- One ``make signoff`` from a clean checkout, and the release bars on the tile. The lane and the front end were
+  last signed off in run r16, on the layouts that this tile places, and pass the release bars on those builds.
 - The DRC deck on the 1,795 windows outside its sample.
 - ``make checks``, ``make flat-timing`` and ``make clock-report`` were not run again. They ran on this same build in
   record r19_tile_slew_margin.

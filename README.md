@@ -39,11 +39,11 @@ stays the last release. The table gives each target with its figure and the run 
 | Static IR drop, bumps 40 um apart | 0.5% in a partition, 2.5% at the top, 3% per rail | lane 0.47% and 0.42%, front end 0.46% and 0.36% (r16), top 1.73% and 1.65%; sums through a lane 2.20% and 2.07% | sign-off `ir`, `make ir-budget`, r20 | met |
 | Cells, synthesized | lane 120,000, front end 80,000, top 50,000 | 60,521, 52,260, and the top within its 50,000 (size passes) | sign-off `size`, r16 and r20 | met |
 | Coverage | 90% of lines and branches | lane 100% and 99.7%, front end 100% and 100% (r16), top 100% and 99.8% | sign-off `coverage`, r20 | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, front end 28 and 18 (r16), top 29 and 20, its one survivor the unreachable packer compare of record r13 | sign-off `mutants`, r20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, front end 28 and 18 (r16; the lane 29 and 19 with the release bars in r20), top 29 and 20, its one survivor the unreachable packer compare of record r13 | sign-off `mutants`, r16 and r20 | met |
 | Equivalence of the last netlists | proved at every level | proved at every level | sign-off `equiv` and `rtl` (r20), `make checks` (r19) | met |
 | Full scan | every flop on a chain | 14,623 flops in the top, 18,085 in the front end, 14,628 in each lane; all 24 chains shift | `make checks`, r19 | met |
 | DRC and LVS | clean | clean at every level on the deck's sampled windows, LVS passes at every level | sign-off `drc`, `lvs`, r16 and r20 | met |
-| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 28 checks (r16), top PASS with 29 (r20); no single clean-checkout `make signoff` has run on this layout | `signoff run` at each level, r16 and r20 | met at each level; the clean-checkout run is open |
+| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with 28 checks (r16), and with 29 under the release bars (r20); top PASS with 29 (r20); no single clean-checkout `make signoff` has run on this layout | `signoff run` at each level, r16 and r20 | met at each level; the clean-checkout run is open |
 
 The partitions' figures come from run r16 on commit 06041f9. The tile's come from commit 5ec13b7, from the flow and
 the project's checks of run r19 and the whole sign-off of that build in run r20. `runs/signoff.csv` holds every
@@ -82,9 +82,9 @@ since then is revision 1 (specification, section Revision 1), in the tree from c
   margin depends on the layout and is now short by 1.0 ps. Flat hold still passes (+10.4 ps at FF).
 - The chip must give the tile bumps at most 40 um apart on each rail. At 50 um the top's drop reads 6.64% on `VSS`
   (record r16). A stronger top mesh was not tried.
-- Mutants that survive have a test or a written argument in records r09_mutants and r16. In the lane, mutant 2
-  (`fse_compact.sv`, line 89) survives on the revision 1 vectors; by reading it cannot change the design, which the
-  command did not prove. The lane's one missed branch, the word-count saturation in `fse_compact.sv` (line 123), is
+- Mutants that survive have a test or a written argument in records r09_mutants and r16. The lane's mutant 2
+  (`fse_compact.sv`, line 89), a survivor in r16, was proved equivalent by the command in the release-bar run of
+  r20. The lane's one missed branch, the word-count saturation in `fse_compact.sv` (line 123), is
   reached by no vector and by reading by no input, since a merged list holds at most 257 words (record r16). The
   two-word write choice's pending-register hits in the detection stage are reached by no run.
 - Each RTL unit with assertions carries the same few lines that start its checks after the first reset. They were
@@ -100,8 +100,9 @@ since then is revision 1 (specification, section Revision 1), in the tree from c
   (run r20). The flow's extraction reads slightly faster edges than sign-off's, so the tile, like the lane, repairs
   slew with a 10% margin at global route, and that margin leaves 0.2 ps by sign-off's figure (record
   r19_tile_slew_margin).
-- No single `make signoff` ran from a clean checkout on this layout, and the release bars were not applied. Each
-  level gave SIGNOFF PASS in a run of its own, the partitions in r16 and the tile in r20. The tile's run took 3 hours
+- No single `make signoff` ran from a clean checkout on this layout, and the release bars were applied to the
+  partitions alone. Each level gave SIGNOFF PASS in a run of its own, the partitions in r16 (and with the release
+  bars in r20) and the tile in r20. The tile's run took 3 hours
   15 minutes at 14 cores, and its DRC step needs about 30 GB (run r18). A clean clone of commit 3356df1, with r16's
   partition builds copied in, rebuilt r20's tile from synthesis with the same SHA-256 for its netlists, DEF, GDS and
   SPEF. For r16, a clean clone of commit d533e2c rebuilt every level's databases and views with the same SHA-256 as
