@@ -112,9 +112,9 @@ output folder, one after the other:
    SIGNOFF PASS fse_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 They took 26 and 24 minutes. ``record`` passed 18 of 18 items at each level, so every figure matches the level's r16
-row in ``runs/signoff.csv`` within its bar. With the longer proofs of a release run, the command proved the lane's
-mutant 2 (``fse_compact.sv``, line 89) equivalent, where run r16 had left it a survivor, and drew another in its
-place, which the bench caught:
+row in ``runs/signoff.csv`` within its bar. In the lane's release run the command gives mutant 2 (``fse_compact.sv``,
+line 89) as proved equivalent, where run r16 had left it a survivor, and draws another in its place, which the bench
+catches. We did not look into why the two runs judge it differently:
 
 .. code-block:: text
 
