@@ -102,11 +102,10 @@ since then is revision 1 (specification, section Revision 1), in the tree from c
   r19_tile_slew_margin).
 - No single `make signoff` ran from a clean checkout on this layout, and the release bars were applied to the
   partitions alone. Each level gave SIGNOFF PASS in a run of its own, the partitions in r16 (and with the release
-  bars in r20) and the tile in r20. The tile's run took 3 hours
-  15 minutes at 14 cores, and its DRC step needs about 30 GB (run r18). A clean clone of commit 3356df1, with r16's
-  partition builds copied in, rebuilt r20's tile from synthesis with the same SHA-256 for its netlists, DEF, GDS and
-  SPEF. For r16, a clean clone of commit d533e2c rebuilt every level's databases and views with the same SHA-256 as
-  the judged build.
+  bars in r20) and the tile in r20. The tile's run took 3 hours 15 minutes at 14 cores, and its DRC step needs about
+  30 GB (run r18). A clean clone of commit 3356df1, with r16's partition builds copied in, rebuilt r20's tile from
+  synthesis with the same SHA-256 for its netlists, DEF, GDS and SPEF. For r16, a clean clone of commit d533e2c
+  rebuilt every level's databases and views with the same SHA-256 as the judged build.
 
 ## Using the repository
 
